@@ -1,0 +1,407 @@
+=========================================
+Pertuis-NUC block specification
+=========================================
+
+Pertuis-NUC estimates and removes the column and row stripes of the two
+1024x768 microbolometer sensors of the thermal-camera SoC. Every frame is
+read from DRAM twice. The statistics pass accumulates column and row
+statistics of the corrected frame. The solver then smooths the column and row
+means by weighted 1-D total variation and blends the stripe estimate into the
+offset tables. The correction pass applies the offsets and the per-pixel
+residuals, updates the residuals and writes the corrected frame back.
+
+The block is one flat level, ``pertuis_nuc``, hardened in ASAP7 at 1.0 GHz
+with ten SRAM macros. The requirements are those of the Pertuis-NUC block
+implementation specification. Ports and registers are given in the interface
+specification (``doc/interface.rst``).
+
+1 Number formats
+================
+
+All arithmetic is two's complement and exact. The reference model under
+``model/`` gives the same results bit for bit.
+
+The formats below are used throughout.
+
+========================  ======  ========  =======================================
+Quantity                  Width   Format    Range
+========================  ======  ========  =======================================
+Raw pixel                 14      U14.0     0 to 16383
+Corrected pixel c         16      U14.2     0 to 65535 codes
+Residual, offset          16      S12.4     -32768 to 32767 codes
+Solver vectors m, u, q    16      S12.4     -32768 to 32767 codes
+Column and row sums S, R  26      U24.2     sum of c over one column or row
+Difference sum D          26      S24.2     sum of clipped horizontal differences
+Row count N               10      U10.0     0 to 768
+========================  ======  ========  =======================================
+
+Three operators are used.
+
+* ``rshift_round(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)`` for k >= 1 and
+  ``v`` for k = 0. It rounds half up, also for negative v.
+* ``sat16(v)`` clamps v to -32768 .. 32767 and ``sat_u16(v)`` to 0 .. 65535.
+* ``recip(n)`` is ``floor((2^28 + floor(n/2)) / n)``, the reciprocal of n
+  rounded to nearest, with 28 fraction bits. For the legal sizes it has at
+  most 23 bits.
+
+2 Frame geometry
+================
+
+The width W is a multiple of 16 from 64 to 1024 and the height H a multiple
+of 16 from 48 to 768. A frame is sent as H rows of W/2 beats. Beat k of a row
+carries pixels x = 2k and x = 2k + 1. tuser is set on the first beat of the
+frame and tlast on the last beat of each row.
+
+Both sensors use the same W and H. Sensor s (0 or 1) is chosen when a frame
+is started.
+
+3 Correction
+============
+
+For pixel (x, y) of sensor s, with raw value ``raw`` and residual ``res``
+from the input beat, and with ``col_off(x)`` and ``row_off(y)`` from the
+offset tables of sensor s:
+
+::
+
+   sum = col_off(x) + row_off(y) + res          (18 bits)
+   c   = sat_u16(4 * raw - rshift_round(sum, 2))
+
+The statistics pass and the correction pass compute c in the same way.
+
+3.1 Residual update
+-------------------
+
+The correction pass updates every residual from its horizontal neighbours
+in the same row. The first and last pixel of a row use their own value in
+place of the missing neighbour (c(-1) = c(0), c(W) = c(W-1)).
+
+::
+
+   d   = 2 * c(x) - c(x-1) - c(x+1)             (19 bits, signed)
+   a   = rshift_round(2 * |d|, k_res)
+   upd = a if d >= 0, else -a
+   res_new = sat16(res + upd)   if |d| < 2 * T_edge
+   res_new = res                otherwise
+
+The quantity d / 2 is the high-pass error of the pixel in corrected-pixel
+codes, and 2|d| is that error in residual codes (four fraction bits). The
+magnitude is rounded and the sign restored afterwards. This is done because
+half-up rounding of a signed error adds 1/2^(k_res+1) code on average to
+every residual, a bias that no loop of the block observes: with k_res = 4 the
+image would darken by about 840 codes an hour. Rounding the magnitude is
+symmetric about zero, so the common level of the residuals only takes a
+random walk of zero mean.
+
+The output beat carries c (computed with the old residual) and res_new.
+
+4 Statistics
+============
+
+The statistics pass accumulates, for sensor s, over the corrected pixels c
+of the frame:
+
+::
+
+   S(x) = sum over y of c(x, y)                                 x < W
+   h(x, y) = c(x+1, y) - c(x, y)                                x < W - 1
+   D(x) = sum over y of h(x, y), where |h(x, y)| < T_clip
+   N(x) = number of rows where |h(x, y)| < T_clip
+   R(y) = sum over x of c(x, y)                                 y < H
+
+D(W-1) and N(W-1) are zero. T_clip has 15 bits, so |D| < 2^25.
+
+Column statistics are kept in four 256x64 banks. Column x is word x / 4 of
+bank x mod 4, with S in bits 25:0, D in bits 51:26 and N in bits 61:52. Row
+sums are kept in one 256x128 macro, four to a word: R(y) is bits
+32(y mod 4) + 25 : 32(y mod 4) of word y / 4. The first row of a pass writes
+its values in place of the old word, so no clear is needed between frames.
+
+Each bank takes one pixel of every second beat, so it serves one read and
+one write every two beats. A write that meets a read is held one cycle. The
+read-modify-write latency stays under the 32 beats of the shortest row, so
+no column is read before its previous update is written.
+
+5 Weight unit
+=============
+
+The weight unit prepares one solve direction. It reads the statistics,
+computes the means, fills the solver vectors and derives the edge threshold
+tau. The unit processes one column or row a cycle.
+
+5.1 Means
+---------
+
+The frame mean M and the means are in S12.4 relative to M:
+
+::
+
+   col_raw(x) = rshift_round(S(x) * recip(H), 26)               (19 bits)
+   M          = rshift_round((sum over x of col_raw(x)) * recip(W), 28)
+   mc(x)      = sat16(col_raw(x) - M)
+   row_raw(y) = rshift_round(R(y) * recip(W), 26)
+   mr(y)      = sat16(row_raw(y) - M)
+
+The column phase reads the column statistics twice: the first sweep gives M,
+and the second computes mc(x). The row phase reuses M.
+
+5.2 Histogram and threshold
+---------------------------
+
+The histogram has 32 bins of 10 bits, held in flip-flops and cleared at the
+start of each phase. With the bin shift hs of the direction (HIST.SHIFT_COL
+or HIST.SHIFT_ROW):
+
+::
+
+   column edge x < W-1, counted only where 2 * N(x) >= H:
+      bin = min(31, floor(4 * |D(x)| / (N(x) * 2^hs)))
+   row edge y < H-1, always counted:
+      bin = min(31, floor(|mr(y+1) - mr(y)| / 2^hs))
+
+The column bin is the mean clipped difference of the edge in S12.4 codes,
+found by a restoring division. Edges with fewer than H/2 unclipped rows are
+scene texture and are left out. With n counted edges and the programmed
+percentile P (HIST.PERCENTILE, 0 to 255), the threshold bin k is the
+smallest bin for which ``256 * (count of bins 0 .. k) >= n * P``, and
+
+::
+
+   tau = (k + 1) * 2^hs                                          (21 bits)
+
+5.3 Vector initialization
+-------------------------
+
+The means are written to the solver vectors as 16 elements a word: element
+i of the direction is bits 16(i mod 16) + 15 : 16(i mod 16) of word i / 16.
+The primal u starts equal to the mean m, and the dual q starts at zero.
+
+6 Solver
+========
+
+The solver runs the programmed number of iterations (ITER.COL or ITER.ROW,
+0 to 256) over the n = W columns or n = H rows. Edge i joins elements i and
+i + 1. Its weight is
+
+::
+
+   w(i) = lambda                            if |m(i+1) - m(i)| <= tau
+   w(i) = rshift_round(lambda, k_edge)      otherwise
+   w(n-1) = 0
+
+One iteration is a linearized primal-dual step. With q(-1) = 0:
+
+::
+
+   u_new(i) = sat16(u(i) - rshift_round(u(i) - m(i) - (q(i) - q(i-1)), k_tau))
+   ubar(i)  = sat16(2 * u_new(i) - u(i))
+   q_new(i) = clamp(q(i) + rshift_round(ubar(i+1) - ubar(i), k_sigma), -w(i), w(i))
+   q_new(n-1) = 0
+
+Every primal update of an iteration uses the duals of the previous
+iteration, and every dual update uses the ubar of the same iteration. The
+intermediate sums are wide enough that only the final sat16 and clamp limit
+them.
+
+The three 64x256 macros hold m (``u_mean``), u (``u_primal``) and q
+(``u_dual``). A sweep updates the primal of word j + 1 and then the dual of
+word j, so each macro makes one access a cycle and each word is read and
+written once an iteration. ubar is kept in the lanes and never stored.
+With 16 lanes a word takes two cycles; with 8 lanes it takes two passes
+through the lanes and four cycles.
+
+7 Blend
+=======
+
+The blend adds the stripe estimate m - u to the offset table of the
+direction, for sensor s and i < n:
+
+::
+
+   off_new(i) = sat16(off(i) + rshift_round(m(i) - u(i), k_blend) - mu)
+   mu_next    = rshift_round((sum over i of off_new(i)) * recip(n), 28)
+
+mu is the stored mean of this table and sensor after its previous blend.
+The block keeps four of them (column and row table, sensors 0 and 1). Each is
+updated only by the blend of its own table and sensor, and is set to zero at
+core reset and when that sensor's tables are cleared. The solver subtracts M
+from the means, so the mean of a table is not observed by the loop, and
+half-up rounding would otherwise move it up by up to half a code every frame.
+
+The column table of sensor s holds column x at entry x mod 8 of word
+s * 128 + x / 8; the row table holds row y at entry y mod 8 of word
+s * 96 + y / 8. Entry e is bits 16e + 15 : 16e. Entries beyond W or H are not
+touched.
+
+8 Frame sequence
+================
+
+A frame is started by CMD.START with CMD.SENSOR. The sequencer then runs:
+
+=====  ============================  =================================================
+Step   Phase (STATUS.PHASE)          Work
+=====  ============================  =================================================
+1      1 statistics pass             W*H/2 input beats, no output
+2      2 column weight               means, histogram, vectors, tau
+3      3 column solve                ITER.COL iterations over W columns
+4      4 column blend                W/8 table words read and written
+5      5 row weight                  means, histogram, vectors, tau
+6      6 row solve                   ITER.ROW iterations over H rows
+7      7 row blend                   H/8 table words
+8      8 correction pass             W*H/2 input and output beats
+=====  ============================  =================================================
+
+When the last output beat of the correction pass has been accepted, the
+sequencer sets IRQ_STATUS.FRAME_DONE and returns to phase 0 (idle).
+
+8.1 Cycle budget
+----------------
+
+Steps 2 to 7 must complete in under 64,000 core_clk cycles at 1024x768 with
+256 iterations in each direction and 16 lanes. The phase lengths are given
+below with the figures of the reference model's full-size case.
+
+===========================  =====================================  ==========
+Phase                        Cycles (n elements, L lanes)           1024x768
+===========================  =====================================  ==========
+Column weight                2W + 80                                2,128
+Column solve                 ITER.COL * max(W/16, 6) * 2 * (16/L)   32,784
+                             + 16
+Column blend                 2 * (W/8) + 8                          264
+Row weight                   H + 80                                 848
+Row solve                    ITER.ROW * max(H/16, 6) * 2 * (16/L)   24,592
+                             + 16
+Row blend                    2 * (H/8) + 8                          200
+Total                                                               60,816
+===========================  =====================================  ==========
+
+The fixed terms cover pipeline fill and the percentile scan and are upper
+bounds on the RTL. A direction with fewer than six words is padded to six steps
+an iteration, because a word is written back several cycles after it is
+read and must be written before the next iteration reads it.
+
+9 Pixel path
+============
+
+The pixel path accepts two pixels every cycle and is never throttled by its
+own pipeline. s_axis_tready falls only outside a pass, and when the 16-entry
+output buffer has no free entry for every beat in flight. With back-to-back
+input and m_axis_tready high, beat k appears on m_axis at most 10 cycles
+after its input handshake. The residual of pixel 2k + 1 needs pixel 2k + 2,
+so a gap in the input holds beat k until beat k + 1 or the row end arrives.
+
+The path counts beats itself and takes the frame geometry from WIDTH and
+HEIGHT. A tuser that is missing on the first beat or set on another, and a
+tlast that is missing on the last beat of a row or set on another, set
+ERROR.FRAMING. The pass goes on by the count and ends after exactly W*H/2
+beats. The output tlast and tuser follow the count.
+
+Offsets are prefetched: a column word serves four beats and a row word eight
+rows, so each table makes at most one read every four cycles.
+
+10 Clocks and resets
+====================
+
+====================  ===========  ===============================================
+Clock                 Period       Use
+====================  ===========  ===============================================
+core_clk              1.0 ns       every unit but the APB bridge
+apb_clk               10.0 ns      APB bridge, interrupt output
+====================  ===========  ===============================================
+
+The two clocks are asynchronous. The crossings are the APB request and
+acknowledge (two-flop synchronizers), the request fields and the held
+response (stable while the handshake that qualifies them is high), the
+interrupt level and the raw core reset into the bridge (two-flop
+synchronizers).
+
+Each reset is synchronized on both edges by two flip-flops in its own
+domain. On the first edge after the synchronizer output asserts, the stream
+handshakes of the core domain close (s_axis_tready and m_axis_tvalid low),
+and on the next edge the logic enters its synchronous reset. The ports
+therefore change only on core_clk edges, and no transfer completes while the
+logic behind the port is in reset. A beat that completes in the two cycles
+before the ports close is taken by running logic and is lost with it.
+The reset forces the enable of every unit clock gate, so gated state is
+clocked throughout the reset. Only control state is reset.
+
+==============  ================================  ==========================
+Reset           Clears                            Minimum low time
+==============  ================================  ==========================
+core_rst_n      sequencer, register file, units,  4 apb_clk cycles (40 ns)
+                then both offset tables
+apb_rst_n       APB bridge only                   4 apb_clk cycles (40 ns)
+==============  ================================  ==========================
+
+Both clocks must run during a reset. The core_rst_n length covers the two
+synchronizer stages and the port block and reset stages (4 core_clk cycles),
+and lets the bridge see the reset through its own two-stage synchronizer of
+core_rst_n in apb_clk (at most 3 apb_clk cycles). The apb_rst_n length
+covers its synchronizer and reset stages (4 apb_clk cycles) and lets the core
+side see the request fall.
+
+After every core reset the sequencer writes zeros to all 256 words of both
+offset tables, in parallel, and sets the four stored table means to zero.
+STATUS.READY rises when this is done. A core reset alone leaves the bridge
+running: accesses complete at once with pslverr = 1 and no effect until the
+bridge has seen the reset end. An APB reset alone clears the bridge and drops
+its request. The core side carries out a request only after it has seen the
+request low since its own reset ended, so a request that met a core reset is
+never carried out later.
+
+11 Test
+=======
+
+The block uses full scan with 16 chains of SDFH flip-flops. Chains 0 to 14
+hold the core_clk flip-flops, balanced, and chain 15 the apb_clk
+flip-flops, so no chain crosses clocks. The synchronizer flip-flops are not
+in the chains. Every clock gate takes scan_en on its test enable, and
+test_mode takes the reset straight from the pin, past the synchronizers.
+
+=========  =========  ==========  ==========================================
+Mode       scan_en    test_mode   Clocks
+=========  =========  ==========  ==========================================
+func       0          0           core_clk 1.0 ns, apb_clk 10.0 ns
+shift      1          1           both 10.0 ns
+=========  =========  ==========  ==========================================
+
+12 Unit interfaces
+==================
+
+Each unit is one module with its own clock gate (``nuc_clock_gate``), whose
+enable is the unit's activity or the reset. Operand isolation holds the
+inputs of each unit's arithmetic at zero while its enable is low. The
+interfaces between units follow the rules below.
+
+* Phases are started by a one-cycle ``start`` pulse from ``nuc_control``
+  while the unit is idle, and end with a one-cycle ``done`` pulse from the
+  unit. Configuration is static from START to frame done, because writes
+  to it are refused while a frame runs.
+* The pixel path reports each beat of the statistics pass to ``nuc_stats``
+  as ``stat_valid`` with the column of its first pixel (``stat_x``, even),
+  the row, both corrected pixels and ``stat_last`` on the last beat. There is
+  no backpressure. ``stats_done`` ends the statistics pass after the last
+  bank write, and ``pass_done`` ends the correction pass after the last
+  output handshake.
+* The statistics read port returns S, D and N of column ``rd_index`` (or R of
+  row ``rd_index`` when ``rd_row`` is set, with D and N zero) two cycles
+  after ``rd_en``, one read a cycle.
+* The offset tables serve one owner at a time (``table_owner``: 0 control,
+  1 pixel path, 2 blend), chosen by the sequencer while no access is in
+  flight. Read data is valid in the cycle after a read.
+* The weight unit writes each vector word once on the ``init`` port, and
+  holds tau and both reciprocals until the next weight phase.
+* The blend reads m and u words through the solver, with data in the cycle
+  after the read. ``mean_clear`` and ``table_mean`` are ordered column
+  sensor 0, column sensor 1, row sensor 0, row sensor 1.
+
+13 Floorplan and clocking
+=========================
+
+The core is a 1.4:1 rectangle at 53% starting utilization, where
+utilization is standard-cell plus macro area over core area on the
+synthesized netlist before scan, the clock tree and repair. core_clk enters
+at the north-west corner, and the streams leave on the east edge. The
+macro placement, the clock structure and the derivation of the outline are
+given in the floorplan section of the implementation notes
+(``doc/implementation.rst``).

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// fakeram7_64x256.v : behavioural model of the 64x256 macro
+// -----------------------------------------------------------------------------
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // Same behaviour as the kit models of the other fakeram macros, without
+  // the OR of new and old data on a write: a write returns the old word,
+  // and a cycle without access leaves the output undefined.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= 256'bx;
+    end
+  end
+
+endmodule

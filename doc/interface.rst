@@ -88,7 +88,9 @@ are both set. It is a level, synchronized to apb_clk.
 ===========
 
 The register file is on core_clk. Reserved bits read as zero and ignore
-writes. Reset values apply after a core reset.
+writes, and only the bits of a field are written and checked. A write to a
+read-only register is ignored with pslverr = 0, and CMD reads as zero. Reset
+values apply after a core reset.
 
 =======  ============  ======  ==========================================
 Offset   Name          Access  Contents

@@ -87,11 +87,12 @@ place of the missing neighbour (c(-1) = c(0), c(W) = c(W-1)).
 The quantity d / 2 is the high-pass error of the pixel in corrected-pixel
 codes, and 2|d| is that error in residual codes (four fraction bits). The
 magnitude is rounded and the sign restored afterwards. This is done because
-half-up rounding of a signed error adds 1/2^(k_res+1) code on average to
-every residual, a bias that no loop of the block observes: with k_res = 4 the
-image would darken by about 840 codes an hour. Rounding the magnitude is
-symmetric about zero, so the common level of the residuals only takes a
-random walk of zero mean.
+half-up rounding of the signed value 2d adds 1/2^k_res LSB to every residual
+on average each frame (2d is even, so ties are frequent), a bias that no loop
+of the block observes: with k_res = 4 at 60 frames a second the image would
+darken by about 840 codes an hour. Rounding the magnitude is symmetric about
+zero, so the common level of the residuals only takes a random walk of zero
+mean.
 
 The output beat carries c (computed with the old residual) and res_new.
 
@@ -258,7 +259,8 @@ sequencer sets IRQ_STATUS.FRAME_DONE and returns to phase 0 (idle).
 ----------------
 
 Steps 2 to 7 must complete in under 64,000 core_clk cycles at 1024x768 with
-256 iterations in each direction and 16 lanes. The phase lengths are given
+256 iterations in each direction and 16 lanes, and in under 128,000 with 8
+lanes. The phase lengths are given
 below with the figures of the reference model's full-size case.
 
 ===========================  =====================================  ==========
@@ -276,7 +278,8 @@ Total                                                               60,816
 ===========================  =====================================  ==========
 
 The fixed terms cover pipeline fill and the percentile scan and are upper
-bounds on the RTL. A direction with fewer than six words is padded to six steps
+bounds on the RTL. With 8 lanes the two solves double and the total is
+118,160 cycles, within the 128,000 allowed at 8 lanes. A direction with fewer than six words is padded to six steps
 an iteration, because a word is written back several cycles after it is
 read and must be written before the next iteration reads it.
 

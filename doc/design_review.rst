@@ -1,0 +1,119 @@
+=====================================
+Pertuis-NUC design review
+=====================================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added the
+cases R8 to R11. Each row gives the failing case, its severity, the fix that
+the block specification now carries, and the testbench run or project check
+that covers it. Runs are named by their plusargs (``test=NAME``).
+
+1 Findings
+==========
+
+The findings are listed in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Statistics summed raw pixels while the blend adds the same stripe
+       increment every frame, so a stripe of 4 codes overshoots at frame 16
+       and saturates after about 4,000 frames.
+     - serious
+     - The statistics pass applies the current offsets and residuals and
+       accumulates the corrected pixel (block specification, section 4).
+     - test=stripes (eight frames on a fixed stripe, checked against the
+       model, stripe shrinking)
+   * - R2
+     - After power-up the offset tables hold arbitrary data, and the blend
+       only reads and adds, so the first correction pass is wrong.
+     - serious
+     - After every core reset the sequencer zeroes both tables before
+       READY; CMD.CLEAR clears one sensor; START and table accesses are
+       refused during a clear.
+     - test=core_reset, test=registers; four-state reset simulation
+       (``make xcheck``)
+   * - R3
+     - At W = 66 two banks need 34 accesses in 33 beats, so one column
+       update a row is lost.
+     - serious
+     - W and H are multiples of 16 within 64 to 1024 and 48 to 768; other
+       sizes are refused with ERROR.SIZE.
+     - test=smallest (64x48 back-to-back), test=registers (illegal sizes)
+   * - R4
+     - The table mean is not observed by the loop, and half-up rounding
+       raises it by up to half a code a frame.
+     - moderate
+     - Each blend subtracts the stored mean of its table after the previous
+       blend (section 7).
+     - test=sensors (table mean within 1 LSB after every frame); model
+       check ``nuc_model.py tablemean``
+   * - R5
+     - Unit clock gates are off or unknown at reset, so gated valid bits
+       and m_axis_tvalid never see a reset edge.
+     - serious
+     - The pipelined reset forces the enable of every unit clock gate.
+     - four-state reset simulation (``make xcheck``), test=core_reset
+   * - R6
+     - A write pending when core_rst_n pulses is answered with pslverr and
+       then carried out once the core leaves reset.
+     - moderate
+     - The bridge drops its request on seeing core reset, and the core
+       carries out a request only after seeing it low since its reset
+       ended.
+     - test=reset_handshake (core reset at every cycle of a write)
+   * - R7
+     - The reset reached the stream handshake flops two cycles late, so
+       beats were taken by logic already entering reset.
+     - moderate
+     - Superseded by R10: the ports close on a clock edge one cycle before
+       the logic behind them enters reset.
+     - test=core_reset (no handshake from the third edge after the fall)
+   * - R8
+     - Half-up rounding of the signed residual error adds 1/16 code a frame
+       to every residual at k_res = 4; the image darkens by about 840 codes
+       an hour and residuals saturate after about 2.4 hours.
+     - serious
+     - The update rounds the magnitude of 2d half up and restores the sign
+       (section 3.1), so its error is symmetric about zero.
+     - model check ``nuc_model.py drift`` (2,000 frames, with the old rule
+       shown to drift); every case is bit-exact to the model
+   * - R9
+     - One stored mean a table, shared by both sensors, diverges when the
+       sensors alternate, and a clear leaves it stale.
+     - serious
+     - Four stored means, one a table and sensor, each updated only by its
+       own blend, zeroed at core reset and by that sensor's clear.
+     - test=sensors, test=registers (clear); model check
+       ``nuc_model.py tablemean``
+   * - R10
+     - The stream handshakes were ANDed with an asynchronously asserted
+       reset, so they could change inside the DMA's setup window.
+     - serious
+     - Both edges of each reset are synchronized; s_axis_tready and
+       m_axis_tvalid close on a core_clk edge, one cycle before the logic
+       resets; no timing exception is needed on that path.
+     - test=core_reset; the sign-off timing of the two ports
+   * - R11
+     - A clear or an APB table write during a frame is lost under the
+       blend's write-back, or starves the pixel path.
+     - serious
+     - From START until frame done, CLEAR and every table access are
+       refused with an error and no effect.
+     - test=registers (refusal in every phase, both blends included)
+
+2 Budgets recomputed without a failure
+======================================
+
+The review also recomputed the outline (about 220 x 157 um), the fit of the
+east-region macros, the pin spacing on the east and south edges, the solve
+cycles, the clock insertion budget, and the SRAM and port paths, and found
+no failure. The power ratios and the IR drop could not be derived from the
+plan and are measured on the layout.

@@ -279,9 +279,10 @@ Total                                                               60,816
 
 The fixed terms cover pipeline fill and the percentile scan and are upper
 bounds on the RTL. With 8 lanes the two solves double and the total is
-118,160 cycles, within the 128,000 allowed at 8 lanes. A direction with fewer than six words is padded to six steps
-an iteration, because a word is written back several cycles after it is
-read and must be written before the next iteration reads it.
+118,160 cycles, within the 128,000 allowed at 8 lanes. A direction with
+fewer than six words is padded to six steps an iteration, because a word is
+written back several cycles after it is read and must be written before the
+next iteration reads it.
 
 9 Pixel path
 ============

@@ -78,7 +78,7 @@ The APB port is an APB3 slave (psel, penable, pwrite, paddr, pwdata, prdata,
 pready, pslverr). Addresses are byte addresses of 32-bit registers, and bits
 1:0 are ignored. Every access takes at least two wait states while the
 request crosses to core_clk and back. pslverr is set on an access to an
-unmapped address, on every refused write named below, and on any access
+unmapped address, on every refused access named below, and on any access
 during a core reset.
 
 irq_frame_done is high while IRQ_STATUS.FRAME_DONE and IRQ_ENABLE.FRAME_DONE
@@ -127,7 +127,8 @@ Offset   Name          Access  Contents
 0x06C    MEAN_ROW1     RO      row table, sensor 1
 =======  ============  ======  ==========================================
 
-STATUS.READY is high when no clear runs after the reset clear has finished.
+STATUS.CLEARING is high during every clear, the reset clear included, and
+STATUS.READY is high once the reset clear has finished and no clear runs.
 STATUS.BUSY is high from an accepted START until frame done. STATUS.SENSOR
 is the sensor of the running or last frame. STATUS.PHASE is the phase
 number of the block specification (0 idle, 1 statistics pass to 8
@@ -203,9 +204,11 @@ core_rst_n rises                    reset clear of both tables (256 cycles),
                                     once the bridge has seen the reset end
 apb_rst_n low                       pready low, no APB access accepted; the
                                     core side and any frame go on
-apb_rst_n rises                     accesses resume; an access that met the
-                                    reset is either completed before it or
-                                    never carried out
+apb_rst_n rises                     accesses resume; an access accepted
+                                    before the bridge's reset took hold may
+                                    be carried out without completing on
+                                    APB, and none is carried out after the
+                                    reset ends
 ==================================  =========================================
 
 A write whose handshake meets a core reset may complete with pslverr = 1.

@@ -211,7 +211,6 @@ module pertuis_nuc #(
   nuc_control u_control (
     .clk                (core_clk),
     .rst                (core_rst),
-    .scan_en            (scan_en),
     .req                (bridge_req),
     .req_addr           (bridge_addr),
     .req_wdata          (bridge_wdata),

@@ -110,7 +110,9 @@ of the frame:
    N(x) = number of rows where |h(x, y)| < T_clip
    R(y) = sum over x of c(x, y)                                 y < H
 
-D(W-1) and N(W-1) are zero. T_clip has 15 bits, so |D| < 2^25.
+D(W-1) and N(W-1) are zero. T_clip has 15 bits, so |D| < 2^25. S, D and N
+cannot overflow their fields at the legal frame sizes, so they are stored
+without saturation.
 
 Column statistics are kept in four 256x64 banks. Column x is word x / 4 of
 bank x mod 4, with S in bits 25:0, D in bits 51:26 and N in bits 61:52. Row
@@ -288,8 +290,10 @@ next iteration reads it.
 ============
 
 The pixel path accepts two pixels every cycle and is never throttled by its
-own pipeline. s_axis_tready falls only outside a pass, and when the 16-entry
-output buffer has no free entry for every beat in flight. With back-to-back
+own pipeline. s_axis_tready falls only outside a pass, and when the output
+buffer has no free entry for every beat in flight. The buffer holds 16
+beats, counting the m_axis_tdata register. s_axis_tready rises five cycles
+after the pass starts, once the first offset words are loaded. With back-to-back
 input and m_axis_tready high, beat k appears on m_axis at most 10 cycles
 after its input handshake. The residual of pixel 2k + 1 needs pixel 2k + 2,
 so a gap in the input holds beat k until beat k + 1 or the row end arrives.

@@ -1,0 +1,322 @@
+// -----------------------------------------------------------------------------
+// nuc_blend.sv : stripe estimate blended into the offset tables
+// -----------------------------------------------------------------------------
+module nuc_blend (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  logic          start,
+  input  logic          row,
+  input  logic          sensor,
+  output logic          done,
+  input  logic [10:0]   cfg_width,
+  input  logic [9:0]    cfg_height,
+  input  logic [3:0]    cfg_k_blend,
+  input  logic [22:0]   recip_width,
+  input  logic [22:0]   recip_height,
+  output logic          vec_rd_en,
+  output logic [5:0]    vec_rd_addr,
+  input  logic [255:0]  vec_mean,
+  input  logic [255:0]  vec_primal,
+  output logic          tab_ce,
+  output logic          tab_we,
+  output logic          tab_row,
+  output logic [7:0]    tab_addr,
+  output logic [127:0]  tab_wdata,
+  input  logic [127:0]  col_rdata,
+  input  logic [127:0]  row_rdata,
+  input  logic [3:0]    mean_clear,
+  output logic [63:0]   table_mean
+);
+
+  // Saturation from the sign and the bits above it, with no comparator
+  function automatic logic signed [15:0] sat16(input logic signed [23:0] value);
+    if (!value[23] && (value[22:15] != 8'h00)) begin
+      return 16'sh7fff;
+    end
+    else if (value[23] && (value[22:15] != 8'hff)) begin
+      return 16'sh8000;
+    end
+    else begin
+      return value[15:0];
+    end
+  endfunction
+
+  localparam int STAGES = 5;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  logic busy;
+  logic gated_clk;
+
+  nuc_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (busy | start | done | (|mean_clear) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Blend parameters, captured at start
+  // ---------------------------------------------------------------------------
+  logic signed [15:0] stored_mean [4];
+  logic [1:0]         mean_select;
+  logic [7:0]         table_base;
+  logic [6:0]         last_word;
+  logic [3:0]         k_blend;
+  logic [17:0]        round_half;
+  logic signed [15:0] previous_mean;
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      mean_select   <= {row, sensor};
+      tab_row       <= row;
+      table_base    <= row ? (sensor ? 8'd96 : 8'd0) : {sensor, 7'd0};
+      last_word     <= row ? 7'(cfg_height[9:3] - 7'd1) : 7'(cfg_width[10:3] - 8'd1);
+      k_blend       <= cfg_k_blend;
+      round_half    <= (18'd1 << cfg_k_blend) >> 1;
+      previous_mean <= stored_mean[{row, sensor}];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word sequence
+  // ---------------------------------------------------------------------------
+  // A table word enters every second cycle. Stage 0 reads its half vector
+  // word, stage 1 reads the table word, stage 4 writes it back, so table
+  // reads and writes take alternate cycles.
+  logic              issuing;
+  logic              phase;
+  logic              issue;
+  logic [6:0]        word;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_last;
+  logic [6:0]        stage_word [STAGES];
+  logic              multiply_done;
+
+  assign issue = start | (issuing & phase);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      busy    <= 1'b0;
+      issuing <= 1'b0;
+      phase   <= 1'b0;
+      done    <= 1'b0;
+    end
+    else begin
+      done  <= multiply_done;
+      phase <= ~phase & ~start;
+      if (start) begin
+        busy    <= 1'b1;
+        issuing <= 1'b1;
+      end
+      else if (issue & (word == last_word)) begin
+        issuing <= 1'b0;
+      end
+      if (done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      word <= 7'd1;
+    end
+    else if (issue) begin
+      word <= word + 7'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end
+    else begin
+      stage_valid <= {stage_valid[STAGES-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_word[0] <= start ? 7'd0 : word;
+    stage_last[0] <= ~start & (word == last_word);
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_word[stage] <= stage_word[stage-1];
+    end
+    stage_last[STAGES-1:1] <= stage_last[STAGES-2:0];
+  end
+
+  assign vec_rd_en   = stage_valid[0];
+  assign vec_rd_addr = stage_word[0][6:1];
+
+  // Table port, registered one stage ahead
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      tab_ce <= 1'b0;
+      tab_we <= 1'b0;
+    end
+    else begin
+      tab_ce <= stage_valid[0] | stage_valid[3];
+      tab_we <= stage_valid[3];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[3]) begin
+      tab_addr <= table_base + {1'b0, stage_word[3]};
+    end
+    else if (stage_valid[0]) begin
+      tab_addr <= table_base + {1'b0, stage_word[0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offset update
+  // ---------------------------------------------------------------------------
+  logic [127:0]       mean_capture;
+  logic [127:0]       primal_capture;
+  logic [127:0]       offset_capture;
+  logic signed [16:0] step [8];
+  logic signed [15:0] offset_new [8];
+  logic signed [18:0] word_sum;
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[1]) begin
+      mean_capture   <= stage_word[1][0] ? vec_mean[255:128] : vec_mean[127:0];
+      primal_capture <= stage_word[1][0] ? vec_primal[255:128] : vec_primal[127:0];
+    end
+    if (stage_valid[2]) begin
+      offset_capture <= tab_row ? row_rdata : col_rdata;
+    end
+  end
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic signed [15:0] mean_value;
+    logic signed [15:0] primal_value;
+    logic signed [15:0] offset_value;
+    logic signed [17:0] difference;
+    logic signed [17:0] shifted;
+    logic signed [18:0] offset_sum;
+
+    assign mean_value   = mean_capture[16*entry +: 16];
+    assign primal_value = primal_capture[16*entry +: 16];
+    assign offset_value = offset_capture[16*entry +: 16];
+
+    // rshift_round(m - u, k_blend) as one add of the rounding half and a shift
+    assign difference = 18'(mean_value) - 18'(primal_value) + signed'(round_half);
+    assign shifted    = difference >>> k_blend;
+    assign offset_sum = 19'(offset_value) + 19'(step[entry]) - 19'(previous_mean);
+
+    always_ff @(posedge gated_clk) begin
+      if (stage_valid[2]) begin
+        step[entry] <= shifted[16:0];
+      end
+      if (stage_valid[3]) begin
+        offset_new[entry] <= sat16(24'(offset_sum));
+      end
+    end
+
+    assign tab_wdata[16*entry +: 16] = offset_new[entry];
+  end
+
+  always_comb begin
+    word_sum = 19'sd0;
+    for (int entry = 0; entry < 8; entry++) begin
+      word_sum = word_sum + 19'(offset_new[entry]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table mean
+  // ---------------------------------------------------------------------------
+  // One multiplier of 27 x 8 bits takes the three bytes of the reciprocal in
+  // turn, and each product is added into the sum the cycle after. The byte
+  // is registered a cycle ahead and is zero outside the multiply, which also
+  // holds the partial products at zero while the sum builds up.
+  logic signed [26:0] total;
+  logic               multiply_low;
+  logic               multiply_middle;
+  logic               multiply_high;
+  logic               multiplying;
+  logic [22:0]        reciprocal;
+  logic [7:0]         multiplier;
+  logic signed [35:0] partial;
+  logic signed [50:0] accumulator;
+  logic signed [50:0] product;
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      total <= 27'sd0;
+    end
+    else if (stage_valid[4]) begin
+      total <= total + 27'(word_sum);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      multiply_low    <= 1'b0;
+      multiply_middle <= 1'b0;
+      multiply_high   <= 1'b0;
+      multiply_done   <= 1'b0;
+    end
+    else begin
+      multiply_low    <= stage_valid[4] & stage_last[4];
+      multiply_middle <= multiply_low;
+      multiply_high   <= multiply_middle;
+      multiply_done   <= multiply_high;
+    end
+  end
+
+  assign multiplying = multiply_low | multiply_middle | multiply_high;
+  assign reciprocal  = tab_row ? recip_height : recip_width;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      multiplier <= 8'd0;
+    end
+    else if (stage_valid[4] & stage_last[4]) begin
+      multiplier <= reciprocal[7:0];
+    end
+    else if (multiply_low) begin
+      multiplier <= reciprocal[15:8];
+    end
+    else if (multiply_middle) begin
+      multiplier <= {1'b0, reciprocal[22:16]};
+    end
+    else begin
+      multiplier <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (multiplying) begin
+      partial <= total * signed'({1'b0, multiplier});
+    end
+    if (multiply_middle) begin
+      accumulator <= 51'(partial) + (51'sd1 <<< 27);
+    end
+    if (multiply_high) begin
+      accumulator <= accumulator + (51'(partial) <<< 8);
+    end
+  end
+
+  assign product = accumulator + (51'(partial) <<< 16);
+
+  always_ff @(posedge gated_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (rst | mean_clear[index]) begin
+        stored_mean[index] <= 16'sd0;
+      end
+      else if (multiply_done & (mean_select == 2'(index))) begin
+        stored_mean[index] <= sat16(24'(product >>> 28));
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_mean
+    assign table_mean[16*index +: 16] = stored_mean[index];
+  end
+
+endmodule

@@ -354,7 +354,9 @@ module nuc_solver #(
   assign first_element = pipe_first[TAP_PRIMAL] & (primal_half == '0);
   assign last_element  = pipe_last[TAP_DUAL] & (pipe_half[TAP_DUAL] == HALF_BITS'(PASSES - 1));
 
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+  genvar lane;
+
+  for (lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     logic [15:0] mean_value;
     logic [15:0] mean_left;
     logic [15:0] primal_value;

@@ -34,7 +34,10 @@
     "data": ["tests/cases/*"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=smallest", "+test=gaps +seed=1", "+test=framing",
+                 "+test=registers", "+test=stripes", "+test=sensors", "+test=extremes",
+                 "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=reset_handshake +seed=4",
+                 "+test=sizes"]
   },
   "spec": "doc/specification.rst",
   "model": "model/nuc_model.py",

@@ -136,7 +136,8 @@ correction pass). MEAN_* read as sign-extended 32-bit values.
 
 ITER fields above 256 are stored as 256. TABLE_DATA reads and writes the
 16-bit entry at INDEX of the chosen table and sensor. An INDEX at or beyond
-1024 (column) or 768 (row) is refused like an access during a frame.
+768 in the row table is refused like an access during a frame. READY rises
+within 320 core_clk cycles of the end of core_rst_n.
 
 2.1 Commands
 ------------
@@ -159,7 +160,8 @@ Case                                    Outcome
 ======================================  =====================================
 START while BUSY, CLEARING or before    refused, ERROR.COMMAND
 READY
-CLEAR while BUSY or CLEARING            refused, ERROR.COMMAND
+CLEAR while BUSY, CLEARING or before    refused, ERROR.COMMAND
+READY
 CMD with both or neither of START,      refused, ERROR.COMMAND
 CLEAR
 TABLE_DATA read or write while BUSY,    refused, ERROR.TABLE; a read returns

@@ -2,7 +2,7 @@
 // pertuis_nuc.sv : scene-based non-uniformity correction block, top level
 // -----------------------------------------------------------------------------
 module pertuis_nuc #(
-  parameter int NUM_LANES = 16
+  parameter int NUM_LANES = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,337 @@
+..
+   -----------------------------------------------------------------------------
+   implementation.rst : floorplan, clocking, power grid and flow of the block
+   -----------------------------------------------------------------------------
+
+====================================
+Pertuis-NUC implementation notes
+====================================
+
+``pertuis_nuc`` is hardened as one flat block in ASAP7 with ten SRAM macros.
+The flow is Yosys and OpenROAD Tcl, one script a stage under ``flow/``, driven
+by make. Each stage saves a checkpoint under ``build/`` and runs again only
+when the content of its inputs or of its settings changes. The settings are
+in ``flow/settings.mk``, arranged by stage.
+
+1 Outline
+=========
+
+The core is a 1.4:1 rectangle at 53% starting utilization. Utilization is the
+standard-cell area of the synthesized netlist, before scan, the clock tree and
+repair, plus the macro area, over the core area. The floorplan stage takes
+both areas from the scan checkpoint, where they are recorded before the flops
+are swapped, so the outline does not move with scan.
+
+The table gives the derivation for the netlist at 16 lanes.
+
+=====================================  ==============  ==========================
+Quantity                               Value           Derivation
+=====================================  ==============  ==========================
+Standard cells, synthesized            7,561 um2       LEF area, before scan
+Macros                                 11,690.7 um2    3 x 1,556.1, 3 x 1,404.5,
+                                                       4 x 702.2
+Core area                              36,324 um2      (7,561 + 11,690.7) / 0.53
+Core                                   225.504 x       sqrt(1.4 A), rounded to
+                                       161.190 um      sites (0.054) and rows
+                                                       (0.27)
+Core margin                            2.16 um         8 rows, 40 sites
+Die                                    229.824 x       core plus margin
+                                       165.510 um
+=====================================  ==============  ==========================
+
+The outline follows each synthesis until RTL freeze and is fixed from then on.
+
+2 Macro placement
+=================
+
+The macros are found by master and by their place in the hierarchy, and are
+placed by rules that follow the data flow. Every signal pin of the kit's
+fakeram macros is on M4 along one vertical edge (the west edge in R0), and the
+macros block M1 to M4 only. No macro is turned by 90 degrees, because its M4
+pins would then run across the preferred direction of M4. The lower left
+corner of each macro is on the site grid in x, and place_macro sets y so that
+the pins lie on M4 tracks. A macro in R180 therefore sits 24 nm off the
+0.048 um grid of the others.
+
+The placement is listed below. The three columns of the east region are
+named east, middle and inner from the east edge.
+
+======================================  ============  ======  =====  ===============================
+Instance                                Size (um)     Orient  Pins   Position
+======================================  ============  ======  =====  ===============================
+u_stats.u_stat_bank0.u_macro            16.72 x 42    R0      west   east column, south edge
+u_stats.u_stat_bank1.u_macro            16.72 x 42    R0      west   east column, north edge
+u_offset_tables.u_col_offset.u_macro    16.72 x 84    MY      east   middle column, south edge
+u_stats.u_stat_bank2.u_macro            16.72 x 42    MY      east   middle column, north edge
+u_offset_tables.u_row_offset.u_macro    16.72 x 84    MY      east   inner column, south edge
+u_stats.u_stat_bank3.u_macro            16.72 x 42    MY      east   inner column, north edge
+u_solver.u_dual.u_macro                 33.25 x 46.8  R180    east   west edge, south edge
+u_solver.u_mean.u_macro                 33.25 x 46.8  MY      east   west edge, on u_dual
+u_solver.u_primal.u_macro               33.25 x 46.8  R0      west   4 um west of the inner column,
+                                                                     14 um above the south edge
+u_stats.u_row_sum.u_macro               16.72 x 84    R0      west   above u_primal, north edge
+======================================  ============  ======  =====  ===============================
+
+The pixel path sits against the east edge at mid-height, where the streams
+enter and leave. The statistics banks and offset tables stand in three
+columns east of 0.62 W with their pin edges facing it. The east column holds
+a bank in each corner, so the east edge between 0.3 H and 0.7 H carries no
+macro. The inner columns hold an offset table on the south edge and a bank on
+the north edge, and the band between them carries the pixel path towards the
+centre. u_col_offset, which the pixel path reads every four beats, is in the
+middle column, next to the pixel path.
+
+u_dual and u_mean are stacked on the west edge with their pins east. In R180
+the pin band of u_dual is at its top, and in MY that of u_mean is at its
+bottom, so the read bands of the two macros meet. The lane array fills the
+space east of them up to u_primal, whose pins face west. u_primal stands off
+the south edge because the APB and scan pins are there. u_row_sum stands above
+u_primal on the north edge with its pins west, towards the weight unit in the
+north-west.
+
+The main spacings are derived as follows.
+
+==========================  =========  ============================================
+Spacing                     Value      Derivation
+==========================  =========  ============================================
+Pin channel                 6 um       rows are cut 6 um from each vertical macro
+                                       edge, which leaves the pin edge free of
+                                       standard cells
+Halo above and below        2 um       rows are cut 2 um from each horizontal edge
+East channel                18 um      between the facing pin edges of the middle
+                                       and east columns: two pin channels and
+                                       6 um for the wires that leave them
+Inner channel               8 um       pin channel of the inner column and 2 um
+                                       to the back of the middle column, which
+                                       its wires cross above M4
+Back channel                4 um       between the backs of u_primal and the inner
+                                       column
+East region                 76.2 um    3 x 16.72 + 8 + 18, of 0.38 W = 85.7 um
+Corridor of the columns     35.2 um    H - 84 - 42
+Edge clearance              0 or 14    a macro is flush with a core edge or at
+                            um         least 14 um from it, so that no row beside
+                                       it is too short for its own taps
+Lane array                  66.9 um    from the pin channel of u_mean to that of
+                                       u_primal, 93.6 um tall
+==========================  =========  ============================================
+
+Gaps of up to 20 um between two macros are covered by soft blockages, so that
+the placer leaves them to buffers. At the current outline there are seven.
+
+3 Pins
+======
+
+Pins on the east edge are on M4, and those on the north and south edges on
+M5. They are placed twice: at random within their ranges in the
+floorplan, and in their final order after the first global placement, once the
+scan chains are stitched.
+
+======================  ===========================================  =====  =================
+Group                   Ports                                        Side   Range
+======================  ===========================================  =====  =================
+Streams                 s_axis_*, m_axis_* (136)                     east   0.3 H to 0.7 H
+APB and test            apb_*, irq_frame_done, core_rst_n,           south  0.2 W to 0.6 W
+                        test_mode, scan_en, scan_in, scan_out (119)
+Clock                   core_clk                                     north  0 to 10 um from
+                                                                            the NW corner
+======================  ===========================================  =====  =================
+
+apb_clk and apb_rst_n belong to the south group. On the south edge the 119
+pins have 0.76 um each, and on the east edge the 136 stream pins have 0.47 um
+each, against a minimum of two tracks.
+
+4 Clocking
+==========
+
+core_clk enters at the north-west corner. A trunk on M6 and M7, at double width
+and double spacing, takes it to the centre of the core, and an H-tree takes it
+to the unit clock gates. Each unit gate is a ``nuc_clock_gate`` wrapper, and
+synthesis adds gates for registers with a common enable below them, so no path
+has more than two gates. The SRAM clock pins join the register tree after the
+tree is built, so that the tree builder does not balance them on a tree of
+their own. apb_clk has its own small tree in the south. The tree is built in a
+later stage.
+
+The insertion budget at the SS corner is given below.
+
+=================  ==========
+Part               Budget
+=================  ==========
+Trunk              110 ps
+H-tree             80 ps
+Two gate levels    70 ps
+Leaf               60 ps
+Total              320 ps
+Limit              350 ps
+=================  ==========
+
+Up to placement the clocks are ideal. Clock nets are estimated with the RC of
+M5 (19 ohm/um), one of the layers of the tree, instead of the platform's
+average of 51 ohm/um.
+
+Synthesis inserts ICGx1 gates for every group of at least four flops that
+share an enable. Their SE pin is tied low in synthesis and moved to scan_en by
+the scan stage, as is that of every wrapper gate.
+
+5 Power grid
+============
+
+The grid runs from the M1 and M2 rails to M8 and M9 meshes, whose M9 straps
+are the block supply pins. The M5 and M6 straps run over cells and macros
+alike. The macro supplies are M4 rails, which the M5 straps reach through V4
+vias. M7 is sparse, since it carries only the stack between M6 and M8.
+
+=======  ==========  =========  =========  =========  ================================
+Layer    Direction   Width      Spacing    Pitch      Use
+=======  ==========  =========  =========  =========  ================================
+M1, M2   horizontal  0.018 um              row        cell rails
+M5       vertical    0.12 um    0.072 um   5.4 um     cells and macro M4 rails
+M6       horizontal  0.288 um   0.096 um   5.4 um     cells and macros
+M7       vertical    0.544 um   0.192 um   21.6 um    stack
+M8       horizontal  1.6 um     1.6 um     43.2 um    mesh
+M9       vertical    1.6 um     1.6 um     43.2 um    mesh and supply pins
+=======  ==========  =========  =========  =========  ================================
+
+The M5 and M6 pitch is 20 rows. The vias between M6 and M7 use a cut pitch of
+0.078 um and those between M8 and M9 one of 0.114 um, because the default via
+arrays break the cut spacing of the deck. The platform gives M8 and M9 no
+resistance, so the flow gives them the values of the extraction rules (8.4e-3
+and 8.9e-3).
+
+Tap cells (TAPCELL_ASAP7_75t_R) stand at both ends of every row and in a
+checkerboard, 50 um apart in a row and shifted by 25 um from one row to the
+next. No cell is then more than 25 um from a tap in its own row, against the
+kit's limit of 30 um. Rows shorter than 14 um are removed.
+
+6 Scan
+======
+
+Every flip-flop outside the synchronizers becomes a scan flop of the same
+drive. The kit's SDFH has only a QN output, with QN equal to the inverse of
+SE ? SI : D, exactly as QN of DFFHQN is the inverse of D, so the swap keeps
+the logic function in functional mode. scan_replace fails on ASAP7, so the
+scan stage rebuilds each flop on its scan twin in the database. The flops of
+every instance below ``u_sync`` stay out of the chains: the two stages of the
+reset synchronizers of both domains, and those of the request, acknowledge,
+interrupt and core reset crossings (12 flops).
+
+The chains are stitched by placed location after a first global placement.
+The core_clk flops are sorted by x into 15 stripes of equal count, and the
+apb_clk flops form chain 15, so no chain crosses clocks. A chain runs north
+through the west half of its stripe and back south through the east half, so
+both of its ends are near the scan pins on the south edge. Every stage
+inverts the shifted data, and each scan_out port is driven by a buffer from
+the last QN of its chain.
+
+7 Constraints
+=============
+
+The constraints are in ps and fF, one file a mode, arranged by clock and then
+by interface. Every input is driven by BUFx4_ASAP7_75t_R, clocks included, and
+every output drives 4 fF. Cells and nets are derated by 5% early and late, and
+the SRAM macros, which have a typical view only, by 10%. Port delays count
+from the mean clock arrival at the registers, through ``at_mean_arrival``, so
+they follow the tree once the constraints are read again after it.
+
+The clocks and modes are listed below.
+
+=====  ==================  ==================  ===============  =========  ===========
+Mode   core_clk            apb_clk             Uncertainty      scan_en    test_mode
+=====  ==================  ==================  ===============  =========  ===========
+func   1000 ps             10000 ps            setup 30 and     0          0
+                                               300, hold 8
+shift  10000 ps            10000 ps            as in func       1          1
+=====  ==================  ==================  ===============  =========  ===========
+
+Both modes give the ports the budgets below, each with a minimum of 0.
+
+=============================================  =========  ==========  ==========
+Ports                                          Clock      Input       Output
+=============================================  =========  ==========  ==========
+s_axis_tdata, _tvalid, _tlast, _tuser          core_clk   400 ps
+s_axis_tready                                  core_clk               400 ps
+m_axis_tdata, _tvalid, _tlast, _tuser          core_clk               450 ps
+m_axis_tready                                  core_clk   450 ps
+scan_in[14:0], scan_out[14:0]                  core_clk   400 ps      450 ps
+apb_psel, _penable, _pwrite, _paddr, _pwdata   apb_clk    5000 ps
+apb_prdata, apb_pready, apb_pslverr            apb_clk                5000 ps
+irq_frame_done                                 apb_clk                5000 ps
+scan_in[15], scan_out[15]                      apb_clk    5000 ps     5000 ps
+=============================================  =========  ==========  ==========
+
+The exceptions are these:
+
+* core_rst_n and apb_rst_n are asynchronous and synchronized in each domain.
+  Their paths are bounded by set_max_delay -ignore_clock_latency (1000 ps in
+  func, 5000 ps in shift, where test_mode takes them past the synchronizers)
+  and have no hold check.
+* The crossings between core_clk and apb_clk (block specification, section
+  10) are bounded the same way to 1000 ps in both directions, and have no hold
+  check.
+* scan_en and test_mode are held by case analysis in each mode. The placement
+  stage frees them while it repairs, so that scan_en is buffered and the
+  shift and test paths are repaired too, and holds them again for its reports.
+
+8 Flow
+======
+
+The stages, their scripts and checkpoints are given below. Every OpenROAD run
+uses 8 threads, and Yosys runs on one.
+
+==========  =======================  ==========================  ====================================
+Stage       Script                   Checkpoint in build/        Main settings
+==========  =======================  ==========================  ====================================
+Synthesis   flow/synth.tcl (Yosys)   synth/pertuis_nuc.v         NUM_LANES, ABC_DELAY_PS,
+                                                                 CLOCK_GATE_MIN_FLOPS, DONT_USE_CELLS
+Scan        flow/scan.tcl            scan/pertuis_nuc.odb        SCAN_EXCLUDE
+Floorplan   flow/floorplan.tcl,      floorplan/pertuis_nuc.odb   CORE_UTILIZATION, CORE_ASPECT,
+            flow/pins.tcl                                        channels, pin ranges
+Grid        flow/grid.tcl            grid/pertuis_nuc.odb        TAP_DISTANCE, halos, straps
+Placement   flow/place.tcl,          place/pertuis_nuc.odb       PLACE_DENSITY, SCAN_CHAINS,
+            flow/stitch.tcl                                      PLACE_DONT_USE, repair margins
+==========  =======================  ==========================  ====================================
+
+Synthesis reads the RTL with read_slang, flattens it and maps at the SS
+corner. Flops are LVT, and logic is RVT and SLVT. Placement repairs with RVT
+and SLVT cells too, and leaves LVT to the flops and the clock tree. DFFHQx4 is
+not used, because it has no scan twin. The generic adders are mapped through the
+Kogge-Stone prefix map, multipliers through Booth encoding, and ABC maps,
+buffers and sizes with its own delay script against a target of 750 ps. The
+target is the period less the setup uncertainty (30 ps), the clock-to-QN of a
+scan flop (63 ps), its setup time (23 ps), the 5% late derate and about 90 ps
+for placed wires and fanout buffering. Flops are named after their output bit
+before mapping, so that equivalence can pair them with the RTL.
+
+Placement removes the buffers of the logic mapping, places once without the
+pins, stitches the scan chains, places the pins, buffers the ports and places
+again, timing driven, at a target density of 0.60. Slew, capacitance and
+fanout are then repaired with 20% margin, and setup by sizing, Vt swaps,
+cloning and buffering in up to four passes, before detailed placement. The
+congestion is estimated by a global route that is not kept. Routability-driven
+placement is off, because that route shows no overflow.
+
+9 Checks
+========
+
+``make ci-flow`` builds the placed database and fails on any of these checks:
+
+* ``scripts/check_design.tcl``: a constraint that matches nothing in either
+  mode, a warning of check_setup in functional mode, a macro that is not fixed,
+  lies outside the core, is off the site grid or the M4 tracks, or overlaps
+  another instance, an illegal placement, a supply pin off a supply net of its
+  kind, and a supply net that fails check_power_grid.
+* ``scripts/check_floorplan.tcl``: the starting utilization off 53% by more
+  than 0.5 point, the aspect off 1.4 by more than 0.01, a macro in another
+  orientation or with its pins on another edge than listed above, a macro closer
+  than 14 um to a core edge without being flush with it, a bank or table west
+  of 0.62 W, a macro on the east edge between 0.3 H and 0.7 H, a standard cell
+  in a pin channel, a gap between macros without a soft blockage, a pin off
+  its side or range or above M7, a flop outside the chains, a chain that does
+  not run from its scan_in to its scan_out on one clock, and unbalanced chains.
+  It also holds flow/settings.mk to the same targets.
+* The sign-off command's early run on the placed database.
+
+In shift mode OpenSTA passes no clock edge through a gate whose SE is held at
+1, so the gated registers look unclocked there. check_setup is therefore
+judged in functional mode only, and the shift mode is timed by the sign-off
+command's early run.

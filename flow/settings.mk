@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# settings.mk : flow settings of pertuis_nuc by stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Platform and run
+# -----------------------------------------------------------------------------
+PLATFORM_DIR         := $(FLOW_HOME)/platforms/asap7
+LIB_DIR              := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR              := $(PLATFORM_DIR)/lef
+THREADS              := 8
+
+TECH_LEF             := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS            := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_NAMES          := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+MACRO_LEFS           := $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+
+# Slow corner only: SS, 0.63 V, 100 C
+LIB_LOGIC            := $(foreach vt,RVT SLVT,\
+                          $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIB_SEQ              := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+LIB_CLOCK            := $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+LIB_RTL_CELLS        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+LIB_MACROS           := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# DFFHQx4 has no scan twin, and the fractional drives crowd the pins
+DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+NUM_LANES            := 8
+ADDER_PREFIX_MAP     := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+CLOCK_GATE_CELL      := ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+CLOCK_GATE_MIN_FLOPS := 4
+ABC_DELAY_PS         := 750
+ABC_DRIVER_CELL      := BUFx2_ASAP7_75t_R
+ABC_LOAD_FF          := 3.9
+TIE_HIGH_CELL        := TIEHIx1_ASAP7_75t_R H
+TIE_LOW_CELL         := TIELOx1_ASAP7_75t_R L
+PASS_BUFFER_CELL     := BUFx2_ASAP7_75t_R A Y
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+SCAN_EXCLUDE         := *u_sync*
+SCAN_CHAINS          := 16
+SCAN_APB_CHAIN       := 15
+SCAN_OUT_BUFFER      := BUFx2_ASAP7_75t_R A Y
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+PLACE_SITE           := asap7sc7p5t
+CORE_UTILIZATION     := 53
+CORE_ASPECT          := 1.4
+CORE_MARGIN          := 2.16
+EAST_CHANNEL         := 18
+INNER_CHANNEL        := 8
+BACK_CHANNEL         := 4
+EDGE_STANDOFF        := 14
+CHANNEL_LIMIT        := 20
+STREAM_PINS_LOW      := 0.3
+STREAM_PINS_HIGH     := 0.7
+SOUTH_PINS_LOW       := 0.2
+SOUTH_PINS_HIGH      := 0.6
+CLOCK_PIN_CORNER     := 10
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL   := M5
+MIN_ROUTING_LAYER    := M2
+MIN_CLOCK_LAYER      := M4
+MAX_ROUTING_LAYER    := M7
+ROUTING_ADJUSTMENT   := 0.25
+
+# -----------------------------------------------------------------------------
+# Taps and power grid
+# -----------------------------------------------------------------------------
+TAP_CELL             := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE         := 25
+MACRO_ROW_HALO_X     := 6
+MACRO_ROW_HALO_Y     := 2
+ROW_MIN_WIDTH        := 14
+MACRO_GRID_HALO      := 2
+
+M5_STRAP_WIDTH       := 0.12
+M5_STRAP_SPACING     := 0.072
+M5_STRAP_PITCH       := 5.4
+M5_STRAP_OFFSET      := 0.3
+M6_STRAP_WIDTH       := 0.288
+M6_STRAP_SPACING     := 0.096
+M6_STRAP_PITCH       := 5.4
+M6_STRAP_OFFSET      := 0.513
+M7_STRAP_WIDTH       := 0.544
+M7_STRAP_SPACING     := 0.192
+M7_STRAP_PITCH       := 21.6
+M7_STRAP_OFFSET      := 2.7
+M8_STRAP_WIDTH       := 1.6
+M8_STRAP_SPACING     := 1.6
+M8_STRAP_PITCH       := 43.2
+M8_STRAP_OFFSET      := 5.4
+M9_STRAP_WIDTH       := 1.6
+M9_STRAP_SPACING     := 1.6
+M9_STRAP_PITCH       := 43.2
+M9_STRAP_OFFSET      := 5.4
+V6_CUT_PITCH         := 0.078
+V8_CUT_PITCH         := 0.114
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# LVT stays for the flops and the clock tree, so repair uses RVT and SLVT
+PLACE_DONT_USE       := *_ASAP7_75t_L
+PLACE_DENSITY        := 0.60
+PLACE_ROUTABILITY    := 0
+SLEW_MARGIN          := 20
+CAP_MARGIN           := 20
+PLACE_REPAIR_TIMING  := 1
+PLACE_REPAIR_PASSES  := 4
+IMAGE_RESOLUTION     := 0.25

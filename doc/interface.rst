@@ -39,14 +39,19 @@ apb_prdata           out  32     apb_clk   south  5.0 ns output
 apb_pready           out  1      apb_clk   south  5.0 ns output
 apb_pslverr          out  1      apb_clk   south  5.0 ns output
 irq_frame_done       out  1      apb_clk   south  5.0 ns output
-test_mode            in   1      static    south  shift mode only
-scan_en              in   1      static    south  shift mode only
-scan_in              in   16     core_clk  south  shift mode only
-scan_out             out  16     core_clk  south  shift mode only
+test_mode            in   1      static    south  case analysis
+scan_en              in   1      static    south  case analysis
+scan_in[14:0]        in   15     core_clk  south  0.400 ns input
+scan_out[14:0]       out  15     core_clk  south  0.450 ns output
+scan_in[15]          in   1      apb_clk   south  5.0 ns input
+scan_out[15]         out  1      apb_clk   south  5.0 ns output
 ===================  ===  =====  ========  =====  ======================
 
 Budgets count from the mean clock arrival at the registers, with a minimum
-delay of zero. scan_in[15] and scan_out[15] belong to the apb_clk chain.
+delay of zero. They hold in both modes, so the chain ends, which are live in
+the functional mode too, take the budgets of the stream and APB ports of
+their clocks. test_mode and scan_en are static in each mode (0 in func, 1 in
+shift).
 
 1.1 Streams
 -----------

@@ -206,6 +206,11 @@ iteration, and every dual update uses the ubar of the same iteration. The
 intermediate sums are wide enough that only the final sat16 and clamp limit
 them.
 
+The block is built with NUM_LANES = 8. A full placement gave 59,152
+placed cells with 16 lanes and 48,460 with 8, and 8 lanes come nearest the
+planned size of 50,000 cells. The solve then takes 118,074 cycles at
+1024x768, within the 128,000 allowed with 8 lanes.
+
 The three 64x256 macros hold m (``u_mean``), u (``u_primal``) and q
 (``u_dual``). A sweep updates the primal of word j + 1 and then the dual of
 word j, so each macro makes one access a cycle and each word is read and

@@ -21,6 +21,7 @@ SCAN_DIR      := $(BUILD)/scan
 FLOORPLAN_DIR := $(BUILD)/floorplan
 GRID_DIR      := $(BUILD)/grid
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
 CHECK_DIR     := $(BUILD)/checks
 STAMP_DIR     := $(BUILD)/stamps
 
@@ -29,6 +30,7 @@ SCAN_DB       := $(SCAN_DIR)/$(DESIGN_TOP).odb
 FLOORPLAN_DB  := $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 GRID_DB       := $(GRID_DIR)/$(DESIGN_TOP).odb
 PLACE_DB      := $(PLACE_DIR)/$(DESIGN_TOP).odb
+CTS_DB        := $(CTS_DIR)/$(DESIGN_TOP).odb
 
 export
 
@@ -120,14 +122,28 @@ $(PLACE_DB): $(STAMP_DIR)/place.md5
 	$(OPENROAD) -log $(@D)/place.log flow/place.tcl > /dev/null
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+CTS_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE SLEW_MARGIN \
+                CAP_MARGIN IMAGE_RESOLUTION CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+                CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_NDR CTS_REPAIR_PASSES \
+                CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+$(eval $(call stamp,cts,$(PLACE_DB) $(SDC_FUNC) flow/cts.tcl flow/corners.tcl flow/platform.tcl,$(CTS_SETTINGS)))
+
+$(CTS_DB): $(STAMP_DIR)/cts.md5
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+
+# -----------------------------------------------------------------------------
 # Stage targets
 # -----------------------------------------------------------------------------
-.PHONY: synth scan floorplan grid place
+.PHONY: synth scan floorplan grid place cts
 synth:     $(SYNTH_NETLIST)
 scan:      $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
 grid:      $(GRID_DB)
 place:     $(PLACE_DB)
+cts:       $(CTS_DB)
 
 # -----------------------------------------------------------------------------
 # Flow checks for CI
@@ -151,6 +167,27 @@ check-floorplan: $(PLACE_DB)
 
 signoff-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DB) --out $(BUILD)/flow_early
+
+# -----------------------------------------------------------------------------
+# Function checks
+# -----------------------------------------------------------------------------
+# The bench, coverage and mutants on the RTL, by the sign-off command, and the
+# project's four-state reset simulation
+SIGNOFF_CORES ?= 8
+
+.PHONY: function xcheck model-check ci
+function:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/function
+
+xcheck:
+	scripts/xcheck.sh
+
+model-check:
+	python3 model/nuc_model.py selftest
+
+# The README's test command
+ci: function xcheck model-check ci-flow
 
 # -----------------------------------------------------------------------------
 # Cleaning

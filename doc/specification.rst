@@ -208,7 +208,7 @@ them.
 
 The block is built with NUM_LANES = 8. A full placement gave 59,152
 placed cells with 16 lanes and 48,460 with 8, and 8 lanes come nearest the
-planned size of 50,000 cells. The solve then takes 118,074 cycles at
+planned size of 50,000 cells. The solve then takes about 118,100 cycles at
 1024x768, within the 128,000 allowed with 8 lanes.
 
 The three 64x256 macros hold m (``u_mean``), u (``u_primal``) and q
@@ -276,17 +276,17 @@ Phase                        Cycles (n elements, L lanes)           1024x768
 Column weight                2W + 80                                2,128
 Column solve                 ITER.COL * max(W/16, 6) * 2 * (16/L)   32,784
                              + 16
-Column blend                 2 * (W/8) + 8                          264
+Column blend                 2 * (W/8) + 30                         286
 Row weight                   H + 80                                 848
 Row solve                    ITER.ROW * max(H/16, 6) * 2 * (16/L)   24,592
                              + 16
-Row blend                    2 * (H/8) + 8                          200
-Total                                                               60,816
+Row blend                    2 * (H/8) + 30                         222
+Total                                                               60,860
 ===========================  =====================================  ==========
 
 The fixed terms cover pipeline fill and the percentile scan and are upper
 bounds on the RTL. With 8 lanes the two solves double and the total is
-118,160 cycles, within the 128,000 allowed at 8 lanes. A direction with
+118,204 cycles, within the 128,000 allowed at 8 lanes. A direction with
 fewer than six words is padded to six steps an iteration, because a word is
 written back several cycles after it is read and must be written before the
 next iteration reads it.

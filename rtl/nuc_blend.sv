@@ -230,79 +230,88 @@ module nuc_blend (
   // ---------------------------------------------------------------------------
   // Table mean
   // ---------------------------------------------------------------------------
-  // One multiplier of 27 x 8 bits takes the three bytes of the reciprocal in
-  // turn, and each product is added into the sum the cycle after. The byte
-  // is registered a cycle ahead and is zero outside the multiply, which also
-  // holds the partial products at zero while the sum builds up.
+  // The sum is multiplied by the 23-bit reciprocal one bit a cycle, by shift
+  // and add. The blend runs twice a frame, so the 23 cycles cost nothing,
+  // while a product in fewer cycles was the longest path of the block.
+  localparam int RECIP_BITS = 23;
+
+  logic signed [18:0] word_sum_q;
+  logic               sum_valid;
+  logic               sum_last;
   logic signed [26:0] total;
-  logic               multiply_low;
-  logic               multiply_middle;
-  logic               multiply_high;
+  logic               multiply_start;
   logic               multiplying;
+  logic [4:0]         multiply_step;
   logic [22:0]        reciprocal;
-  logic [7:0]         multiplier;
-  logic signed [35:0] partial;
-  logic signed [50:0] accumulator;
+  logic [22:0]        reciprocal_shift;
+  logic signed [50:0] addend;
   logic signed [50:0] product;
+
+  // The word sum is registered before it is added to the total
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+      sum_last  <= 1'b0;
+    end
+    else begin
+      sum_valid <= stage_valid[4];
+      sum_last  <= stage_valid[4] & stage_last[4];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[4]) begin
+      word_sum_q <= word_sum;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
       total <= 27'sd0;
     end
-    else if (stage_valid[4]) begin
-      total <= total + 27'(word_sum);
+    else if (sum_valid) begin
+      total <= total + 27'(word_sum_q);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      multiply_low    <= 1'b0;
-      multiply_middle <= 1'b0;
-      multiply_high   <= 1'b0;
-      multiply_done   <= 1'b0;
+      multiply_start <= 1'b0;
+      multiplying    <= 1'b0;
+      multiply_done  <= 1'b0;
+      multiply_step  <= 5'd0;
     end
     else begin
-      multiply_low    <= stage_valid[4] & stage_last[4];
-      multiply_middle <= multiply_low;
-      multiply_high   <= multiply_middle;
-      multiply_done   <= multiply_high;
+      multiply_start <= sum_last;
+      multiply_done  <= multiplying & (multiply_step == 5'(RECIP_BITS - 1));
+      if (multiply_start) begin
+        multiplying   <= 1'b1;
+        multiply_step <= 5'd0;
+      end
+      else if (multiplying) begin
+        multiplying   <= (multiply_step != 5'(RECIP_BITS - 1));
+        multiply_step <= multiply_step + 5'd1;
+      end
     end
   end
 
-  assign multiplying = multiply_low | multiply_middle | multiply_high;
-  assign reciprocal  = tab_row ? recip_height : recip_width;
+  assign reciprocal = tab_row ? recip_height : recip_width;
 
+  // Half of the 28-bit fraction is added first, for rounding half up
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      multiplier <= 8'd0;
+    if (multiply_start) begin
+      reciprocal_shift <= reciprocal;
+      addend           <= 51'(total);
+      product          <= 51'sd1 <<< 27;
     end
-    else if (stage_valid[4] & stage_last[4]) begin
-      multiplier <= reciprocal[7:0];
-    end
-    else if (multiply_low) begin
-      multiplier <= reciprocal[15:8];
-    end
-    else if (multiply_middle) begin
-      multiplier <= {1'b0, reciprocal[22:16]};
-    end
-    else begin
-      multiplier <= 8'd0;
+    else if (multiplying) begin
+      reciprocal_shift <= reciprocal_shift >> 1;
+      addend           <= addend <<< 1;
+      if (reciprocal_shift[0]) begin
+        product <= product + addend;
+      end
     end
   end
-
-  always_ff @(posedge gated_clk) begin
-    if (multiplying) begin
-      partial <= total * signed'({1'b0, multiplier});
-    end
-    if (multiply_middle) begin
-      accumulator <= 51'(partial) + (51'sd1 <<< 27);
-    end
-    if (multiply_high) begin
-      accumulator <= accumulator + (51'(partial) <<< 8);
-    end
-  end
-
-  assign product = accumulator + (51'(partial) <<< 16);
 
   always_ff @(posedge gated_clk) begin
     for (int index = 0; index < 4; index++) begin

@@ -10,6 +10,7 @@
 
   logic [31:0] meta_mem  [0:MAX_FRAMES+3];
   logic [31:0] regs_mem  [0:511];
+  logic [31:0] frame_regs_mem [0:767];
   logic [63:0] in_mem    [0:MAX_BEATS-1];
   logic [63:0] out_mem   [0:MAX_BEATS-1];
   logic [15:0] tab_mem   [0:MAX_TABLE-1];
@@ -49,6 +50,7 @@
   bit          fr_active;
   bit          fr_compare;
   bit          fr_latency;
+  bit          fr_release;
   int          fr_frame;
   int          fr_sensor;
   int          fr_width;
@@ -90,6 +92,7 @@
     fr_active    = 1'b0;
     fr_compare   = 1'b0;
     fr_latency   = 1'b0;
+    fr_release   = 1'b0;
     fr_frame     = 0;
     fr_sensor    = 0;
     fr_width     = 64;
@@ -169,6 +172,23 @@
     end
     if (!ended) fail($sformatf("case %s: regs.hex has no end marker", name));
 
+    // Writes between frames, from the optional frame_regs.hex
+    for (int i = 0; i < 768; i++) frame_regs_mem[i] = 32'hFFFF_FFFF;
+    if (file_exists({dir, "/frame_regs.hex"})) begin
+      $readmemh({dir, "/frame_regs.hex"}, frame_regs_mem);
+      ended = 1'b0;
+      for (int i = 0; i < 768; i += 3) begin
+        if (frame_regs_mem[i] == 32'hFFFF_FFFF) begin
+          ended = 1'b1;
+          break;
+        end
+        if (frame_regs_mem[i] >= case_frames || frame_regs_mem[i + 1] == REG_WIDTH ||
+            frame_regs_mem[i + 1] == REG_HEIGHT)
+          fail($sformatf("case %s: frame_regs.hex entry %0d invalid", name, i / 3));
+      end
+      if (!ended) fail($sformatf("case %s: frame_regs.hex has no end marker", name));
+    end
+
     in_mem[case_frames * case_beats - 1]  = BEAT_SENTINEL;
     out_mem[case_frames * case_beats - 1] = BEAT_SENTINEL;
     $readmemh({dir, "/input.hex"}, in_mem);
@@ -202,6 +222,24 @@
     end
     if (shadow[0] != case_width || shadow[1] != case_height)
       fail($sformatf("case %s: WIDTH/HEIGHT read %0d/%0d after programming", case_name, shadow[0], shadow[1]));
+  endtask
+
+  // Writes of frame_regs.hex for one frame, then the configuration read back
+  task automatic do_program_frame(input int frame);
+    int writes;
+    writes = 0;
+    for (int i = 0; i < 768 && frame_regs_mem[i] != 32'hFFFF_FFFF; i += 3)
+      if (frame_regs_mem[i] == frame) begin
+        reg_write(frame_regs_mem[i + 1][11:0], frame_regs_mem[i + 2]);
+        writes++;
+      end
+    if (writes == 0) return;
+    for (int i = 0; i < NUM_CONFIG; i++) begin
+      logic [31:0] value;
+      reg_read(CONFIG_ADDR[i], value);
+      shadow[i] = value;
+    end
+    note($sformatf("case %s: %0d registers written before frame %0d", case_name, writes, frame));
   endtask
 
   task automatic do_check_config(input string what);
@@ -358,6 +396,16 @@
         fail($sformatf("frame %0d beat %0d left %0d cycles after its input handshake, bound %0d",
                        fr_frame, k, latency, LATENCY_MAX));
     end
+
+    // A beat waits for its right neighbour only, and a row end for nothing
+    if (fr_release && k < fr_beats && in_count > fr_beats + k) begin
+      longint release;
+      release = in_hs_cycle[k];
+      if (!exp_last && in_count > fr_beats + k + 1) release = in_hs_cycle[k + 1];
+      if (core_cycle - release > LATENCY_MAX)
+        fail($sformatf("frame %0d beat %0d%s left %0d cycles after the input it waits for, bound %0d",
+                       fr_frame, k, pick(exp_last, " (row end)", ""), core_cycle - release, LATENCY_MAX));
+    end
     col_sum[2 * (k % row_beats)]     += longint'(m_axis_tdata[31:16]);
     col_sum[2 * (k % row_beats) + 1] += longint'(m_axis_tdata[63:48]);
     row_sum[k / row_beats]           += longint'(m_axis_tdata[31:16]) + longint'(m_axis_tdata[63:48]);
@@ -495,6 +543,7 @@
     fr_beats    = fr_width * fr_height / 2;
     fr_compare  = opt_compare && !junk_data;
     fr_latency  = opt_gaps == GAPS_NONE && opt_sink == SINK_READY;
+    fr_release  = opt_sink == SINK_READY;
     in_count    = 0;
     out_count   = 0;
     latency_max = 0;
@@ -585,8 +634,8 @@
     height   = shadow[1];
     iter_col = shadow[7][8:0];
     iter_row = shadow[7][24:16];
-    return (2 * width + 80) + (iter_col * (width / 16 > 6 ? width / 16 : 6) * 2 * LANE_FACTOR + 16) + (2 * (width / 8) + 8) +
-           (height + 80) + (iter_row * (height / 16 > 6 ? height / 16 : 6) * 2 * LANE_FACTOR + 16) + (2 * (height / 8) + 8) +
+    return (2 * width + 80) + (iter_col * (width / 16 > 6 ? width / 16 : 6) * 2 * LANE_FACTOR + 16) + (2 * (width / 8) + 30) +
+           (height + 80) + (iter_row * (height / 16 > 6 ? height / 16 : 6) * 2 * LANE_FACTOR + 16) + (2 * (height / 8) + 30) +
            PHASE_ALLOWANCE;
   endfunction
 

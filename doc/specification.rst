@@ -300,7 +300,9 @@ buffer has no free entry for every beat in flight. The buffer holds 16
 beats, counting the m_axis_tdata register. s_axis_tready rises five cycles
 after the pass starts, once the first offset words are loaded. With back-to-back
 input and m_axis_tready high, beat k appears on m_axis at most 10 cycles
-after its input handshake. The residual of pixel 2k + 1 needs pixel 2k + 2,
+after its input handshake. With m_axis_tready high and gaps in the input,
+beat k appears at most 10 cycles after the input handshake of beat k + 1, or
+of beat k when it ends a row. The residual of pixel 2k + 1 needs pixel 2k + 2,
 so a gap in the input holds beat k until beat k + 1 or the row end arrives.
 
 The path counts beats itself and takes the frame geometry from WIDTH and

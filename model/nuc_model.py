@@ -634,10 +634,10 @@ def phase_cycles(width, height, iter_col, iter_row, lanes=16):
     return [
         ("Column weight", 2 * width + 80),
         ("Column solve",  iter_col * max(width // 16, 6) * 2 * passes + 16),
-        ("Column blend",  2 * (width // 8) + 8),
+        ("Column blend",  2 * (width // 8) + 30),
         ("Row weight",    height + 80),
         ("Row solve",     iter_row * max(height // 16, 6) * 2 * passes + 16),
-        ("Row blend",     2 * (height // 8) + 8),
+        ("Row blend",     2 * (height // 8) + 30),
     ]
 
 
@@ -655,8 +655,8 @@ def command_cycles(args):
         print("%-16s" % name + "".join("%12d" % table[index][1] for table in tables))
     totals = [sum(cycles for _, cycles in table) for table in tables]
     print("%-16s" % "Total" + "".join("%12d" % total for total in totals))
-    print("%-16s" % "Under 64,000" + "".join("%12s" % ("yes" if total < BUDGET_CYCLES else "no")
-                                       for total in totals))
+    print("%-16s" % "Within budget" + "".join("%12s" % ("yes" if total < BUDGET_CYCLES * 16 // lanes else "no")
+                                        for lanes, total in zip(lane_counts, totals)))
     return 0
 
 

@@ -134,6 +134,14 @@
   // ---------------------------------------------------------------------------
   // Case loading
   // ---------------------------------------------------------------------------
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
   task automatic do_load_case(input string name);
     string dir;
     int    table_words;
@@ -172,12 +180,15 @@
     end
     if (!ended) fail($sformatf("case %s: regs.hex has no end marker", name));
 
-    // Writes between frames, from the optional frame_regs.hex
-    for (int i = 0; i < 768; i++) frame_regs_mem[i] = 32'hFFFF_FFFF;
+    // Writes between frames, from the optional frame_regs.hex. The filler
+    // differs from the end marker, so a truncated file is seen.
+    for (int i = 0; i < 768; i++) frame_regs_mem[i] = 32'h0BAD_0BAD;
+    frame_regs_mem[0] = 32'hFFFF_FFFF;
     if (file_exists({dir, "/frame_regs.hex"})) begin
+      frame_regs_mem[0] = 32'h0BAD_0BAD;
       $readmemh({dir, "/frame_regs.hex"}, frame_regs_mem);
       ended = 1'b0;
-      for (int i = 0; i < 768; i += 3) begin
+      for (int i = 0; i < 768 && frame_regs_mem[i] != 32'h0BAD_0BAD; i += 3) begin
         if (frame_regs_mem[i] == 32'hFFFF_FFFF) begin
           ended = 1'b1;
           break;
@@ -186,7 +197,10 @@
             frame_regs_mem[i + 1] == REG_HEIGHT)
           fail($sformatf("case %s: frame_regs.hex entry %0d invalid", name, i / 3));
       end
-      if (!ended) fail($sformatf("case %s: frame_regs.hex has no end marker", name));
+      if (!ended) begin
+        fail($sformatf("case %s: frame_regs.hex empty or without its end marker", name));
+        frame_regs_mem[0] = 32'hFFFF_FFFF;
+      end
     end
 
     in_mem[case_frames * case_beats - 1]  = BEAT_SENTINEL;
@@ -399,12 +413,12 @@
 
     // A beat waits for its right neighbour only, and a row end for nothing
     if (fr_release && k < fr_beats && in_count > fr_beats + k) begin
-      longint release;
-      release = in_hs_cycle[k];
-      if (!exp_last && in_count > fr_beats + k + 1) release = in_hs_cycle[k + 1];
-      if (core_cycle - release > LATENCY_MAX)
+      longint waited_for;
+      waited_for = in_hs_cycle[k];
+      if (!exp_last && in_count > fr_beats + k + 1) waited_for = in_hs_cycle[k + 1];
+      if (core_cycle - waited_for > LATENCY_MAX)
         fail($sformatf("frame %0d beat %0d%s left %0d cycles after the input it waits for, bound %0d",
-                       fr_frame, k, pick(exp_last, " (row end)", ""), core_cycle - release, LATENCY_MAX));
+                       fr_frame, k, pick(exp_last, " (row end)", ""), core_cycle - waited_for, LATENCY_MAX));
     end
     col_sum[2 * (k % row_beats)]     += longint'(m_axis_tdata[31:16]);
     col_sum[2 * (k % row_beats) + 1] += longint'(m_axis_tdata[63:48]);

@@ -9,9 +9,35 @@
     load_case(name);
     program_case();
     for (int f = 0; f < case_frames; f++) begin
+      program_frame(f);
       run_frame(f);
       if (f == 0) $display("FIGURE cycles %0d", last_cycle[2] - first_cycle[0] + 1);
     end
+  endtask
+
+  // New settings before every frame at 96x80, then long rows and the widest
+  // frame. The settings case runs first, while the solver datapath still
+  // holds its power-up contents, so a q(-1) taken from anything but zero
+  // shows at element 0 (K_TAU is zero in its first frame).
+  task automatic test_sizes();
+    load_case("settings");
+    program_case();
+    for (int f = 0; f < case_frames; f++) begin
+      program_frame(f);
+      run_frame(f);
+    end
+
+    // The other cases start from reset values and cleared tables
+    for (int i = 0; i < NUM_CONFIG - 1; i++) reg_write(CONFIG_ADDR[i], CONFIG_RESET[i]);
+    clear_sensor(0);
+    clear_sensor(1);
+    test_case_plain("sizes");
+    for (int i = 0; i < NUM_CONFIG - 1; i++) reg_write(CONFIG_ADDR[i], CONFIG_RESET[i]);
+    clear_sensor(0);
+    clear_sensor(1);
+    load_case("widest");
+    program_case();
+    run_frame(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -150,6 +176,12 @@
     clear_sensor(case_sensor[0]);
     opt_gaps = GAPS_ROW_ENDS;
     opt_sink = SINK_READY;
+    run_frame(0);
+
+    // Random gaps with the output ready, so every beat is timed from the
+    // input it waits for
+    clear_sensor(case_sensor[0]);
+    opt_gaps = GAPS_RANDOM;
     run_frame(0);
     opt_gaps = GAPS_NONE;
   endtask
@@ -424,8 +456,11 @@
     logic [31:0] data;
     logic [15:0] value;
     bit          error;
+
+    // Row entries first, so a column write that also reaches the row table
+    // is seen
     for (int sensor = 0; sensor < 2; sensor++)
-      for (int row = 0; row < 2; row++)
+      for (int row = 1; row >= 0; row--)
         for (int i = 0; i < 6; i++) begin
           idle_value[sensor][row][i] = 16'(16'h8000 >> i) ^ 16'(sensor * 16'h1111 + row * 16'h0303 + i);
           table_write(row[0], sensor[0], idle_index[row][i], idle_value[sensor][row][i]);
@@ -970,6 +1005,7 @@
       default: begin
         while (out_count < 100) @(posedge core_clk);
         fr_latency = 1'b0;
+        fr_release = 1'b0;
         sink_hold  = 1'b1;
         repeat (300) @(posedge core_clk);
         if (!m_axis_tvalid || s_axis_tready) fail("bench: output not stalled before the core reset");
@@ -1246,17 +1282,18 @@
   // The longer procedures run in one process for the same reason as the
   // access server. Their bodies call each other directly, never through
   // these wrappers, which would wait on the server itself.
-  localparam int PROC_ERROR_CLEAR  = 0;
-  localparam int PROC_LOAD_CASE    = 1;
-  localparam int PROC_PROGRAM_CASE = 2;
-  localparam int PROC_CHECK_CONFIG = 3;
-  localparam int PROC_FRAME_BEGIN  = 4;
-  localparam int PROC_FRAME_END    = 5;
-  localparam int PROC_CHECK_TABLES = 6;
-  localparam int PROC_RECOVER      = 7;
-  localparam int PROC_RESET_VALUES = 8;
-  localparam int PROC_TABLES_ZERO  = 9;
-  localparam int PROC_CLEAR_SENSOR = 10;
+  localparam int PROC_ERROR_CLEAR   = 0;
+  localparam int PROC_LOAD_CASE     = 1;
+  localparam int PROC_PROGRAM_CASE  = 2;
+  localparam int PROC_CHECK_CONFIG  = 3;
+  localparam int PROC_FRAME_BEGIN   = 4;
+  localparam int PROC_FRAME_END     = 5;
+  localparam int PROC_CHECK_TABLES  = 6;
+  localparam int PROC_RECOVER       = 7;
+  localparam int PROC_RESET_VALUES  = 8;
+  localparam int PROC_TABLES_ZERO   = 9;
+  localparam int PROC_CLEAR_SENSOR  = 10;
+  localparam int PROC_PROGRAM_FRAME = 11;
 
   int          proc_req_seq;
   int          proc_done_seq;
@@ -1293,6 +1330,10 @@
     proc_call(PROC_CHECK_CONFIG, 0, 1'b0, 32'h0, what);
   endtask
 
+  task automatic program_frame(input int frame);
+    proc_call(PROC_PROGRAM_FRAME, frame, 1'b0, 32'h0, "");
+  endtask
+
   task automatic frame_begin(input int frame, input bit junk_data = 1'b0);
     proc_call(PROC_FRAME_BEGIN, frame, junk_data, 32'h0, "");
   endtask
@@ -1327,17 +1368,18 @@
     forever begin
       wait (proc_req_seq != proc_done_seq);
       case (proc_code)
-        PROC_ERROR_CLEAR:  do_error_expect_clear(proc_word, proc_text);
-        PROC_LOAD_CASE:    do_load_case(proc_text);
-        PROC_PROGRAM_CASE: do_program_case();
-        PROC_CHECK_CONFIG: do_check_config(proc_text);
-        PROC_FRAME_BEGIN:  do_frame_begin(proc_value, proc_flag);
-        PROC_FRAME_END:    do_frame_end();
-        PROC_CHECK_TABLES: do_check_tables(proc_value);
-        PROC_RECOVER:      do_core_reset_recover(proc_value);
-        PROC_RESET_VALUES: do_check_reset_values(proc_text);
-        PROC_TABLES_ZERO:  do_check_tables_zero(proc_flag, proc_text);
-        default:           do_clear_sensor(proc_value);
+        PROC_ERROR_CLEAR:   do_error_expect_clear(proc_word, proc_text);
+        PROC_LOAD_CASE:     do_load_case(proc_text);
+        PROC_PROGRAM_CASE:  do_program_case();
+        PROC_CHECK_CONFIG:  do_check_config(proc_text);
+        PROC_FRAME_BEGIN:   do_frame_begin(proc_value, proc_flag);
+        PROC_FRAME_END:     do_frame_end();
+        PROC_CHECK_TABLES:  do_check_tables(proc_value);
+        PROC_RECOVER:       do_core_reset_recover(proc_value);
+        PROC_RESET_VALUES:  do_check_reset_values(proc_text);
+        PROC_TABLES_ZERO:   do_check_tables_zero(proc_flag, proc_text);
+        PROC_PROGRAM_FRAME: do_program_frame(proc_value);
+        default:            do_clear_sensor(proc_value);
       endcase
       proc_done_seq = proc_req_seq;
     end

@@ -257,7 +257,7 @@ module pertuis_nuc_tb;
       "core_reset":      test_core_reset();
       "apb_reset":       test_apb_reset();
       "reset_handshake": test_reset_handshake();
-      "sizes":           test_case_plain("sizes");
+      "sizes":           test_sizes();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -6,6 +6,10 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
+# Installed flow and process kits
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
 include flow/settings.mk
 
 DESIGN_JSON   ?= design.json
@@ -22,6 +26,8 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 GRID_DIR      := $(BUILD)/grid
 PLACE_DIR     := $(BUILD)/place
 CTS_DIR       := $(BUILD)/cts
+ROUTE_DIR     := $(BUILD)/route
+FINAL_DIR     := $(BUILD)/final
 CHECK_DIR     := $(BUILD)/checks
 STAMP_DIR     := $(BUILD)/stamps
 
@@ -31,6 +37,9 @@ FLOORPLAN_DB  := $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 GRID_DB       := $(GRID_DIR)/$(DESIGN_TOP).odb
 PLACE_DB      := $(PLACE_DIR)/$(DESIGN_TOP).odb
 CTS_DB        := $(CTS_DIR)/$(DESIGN_TOP).odb
+ROUTE_DB      := $(ROUTE_DIR)/$(DESIGN_TOP).odb
+FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 export
 
@@ -125,9 +134,10 @@ $(PLACE_DB): $(STAMP_DIR)/place.md5
 # Clock tree
 # -----------------------------------------------------------------------------
 CTS_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE SLEW_MARGIN \
-                CAP_MARGIN IMAGE_RESOLUTION CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_NDR CTS_REPAIR_PASSES \
-                CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+                CAP_MARGIN IMAGE_RESOLUTION CTS_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS \
+                CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_BUFFER \
+                CTS_SRAM_OFFSET CTS_NDR CTS_REPAIR_PASSES CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+                CTS_HOLD_BUFFERS
 $(eval $(call stamp,cts,$(PLACE_DB) $(SDC_FUNC) flow/cts.tcl flow/corners.tcl flow/platform.tcl,$(CTS_SETTINGS)))
 
 $(CTS_DB): $(STAMP_DIR)/cts.md5
@@ -135,22 +145,65 @@ $(CTS_DB): $(STAMP_DIR)/cts.md5
 	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null
 
 # -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+ROUTE_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE SLEW_MARGIN \
+                  CAP_MARGIN FILL_CELLS ROUTE_GLOBAL_PASSES ROUTE_REPAIR_PASSES \
+                  ROUTE_HOLD_MARGIN CTS_HOLD_BUFFERS ROUTE_DISPLACEMENT ROUTE_SETUP_LIMIT \
+                  ROUTE_END_ITERATION
+$(eval $(call stamp,route,$(CTS_DB) $(SDC_FUNC) flow/route.tcl flow/corners.tcl flow/platform.tcl,$(ROUTE_SETTINGS)))
+
+$(ROUTE_DB): $(STAMP_DIR)/route.md5
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/route.log flow/route.tcl > /dev/null
+
+# -----------------------------------------------------------------------------
+# Final database and hand-off views
+# -----------------------------------------------------------------------------
+# Netlist, DEF, LEF abstract and a SPEF for each corner beside the database
+FINAL_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST FILL_CELLS TAP_CELL RCX_RULES IMAGE_RESOLUTION
+$(eval $(call stamp,final,$(ROUTE_DB) $(SDC_FUNC) flow/final.tcl flow/corners.tcl flow/platform.tcl,$(FINAL_SETTINGS)))
+
+$(FINAL_DB): $(STAMP_DIR)/final.md5
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
+
+# The cells are streamed from the kit's GDS and kept as instances. The LEF
+# paths of the layer map count from the folder of the DEF.
+GDS_SETTINGS := TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
+$(eval $(call stamp,gds,$(FINAL_DB),$(GDS_SETTINGS)))
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -v -o $(@D)/gds_time.log \
+	  klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(@D)/$(DESIGN_TOP).def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Stage targets
 # -----------------------------------------------------------------------------
-.PHONY: synth scan floorplan grid place cts
+.PHONY: synth scan floorplan grid place cts route final gds handoff
 synth:     $(SYNTH_NETLIST)
 scan:      $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
 grid:      $(GRID_DB)
 place:     $(PLACE_DB)
 cts:       $(CTS_DB)
+route:     $(ROUTE_DB)
+final:     $(FINAL_DB)
+gds:       $(FINAL_GDS)
+handoff:   $(FINAL_GDS)
 
 # -----------------------------------------------------------------------------
 # Flow checks for CI
 # -----------------------------------------------------------------------------
 # Constraints, legality and supplies, then the floorplan and scan targets, then
 # sign-off's early run on the placed database
-.PHONY: ci-flow check-design check-floorplan signoff-early
+.PHONY: ci-flow check-design check-floorplan signoff-early check-clock-tree
 ci-flow: check-design check-floorplan signoff-early
 
 check-design: $(PLACE_DB)
@@ -167,6 +220,13 @@ check-floorplan: $(PLACE_DB)
 
 signoff-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DB) --out $(BUILD)/flow_early
+
+# Insertion delay and skew at SS on the extracted final layout
+check-clock-tree: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP)_ss.spef openroad -no_init -no_splash -exit \
+	  -log $(CHECK_DIR)/clock_tree.log scripts/check_clock_tree.tcl > /dev/null \
+	  || { tail -20 $(CHECK_DIR)/clock_tree.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Function checks
@@ -189,10 +249,61 @@ model-check:
 # The README's test command
 ci: function xcheck model-check ci-flow
 
+# The whole sign-off: every stage to GDS, the sign-off command, and the
+# project's own checks on the final database
+.PHONY: signoff
+signoff: gds
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	$(MAKE) --no-print-directory xcheck check-clock-tree targets STAGE=final
+
+# -----------------------------------------------------------------------------
+# Project target checks
+# -----------------------------------------------------------------------------
+# Each check reads the layout of STAGE, the final one unless told otherwise
+# (make targets STAGE=place), and make -k runs every check past a failure. The
+# final stage writes its own netlist, and an earlier one gets a netlist
+# written from its database. The chain record is written at placement and
+# stays valid after it. Every corner's SPEF holds the same parasitics, and
+# without one the power check estimates them.
+STAGE          ?= final
+TARGET_DB      ?= $(BUILD)/$(STAGE)/$(DESIGN_TOP).odb
+TARGET_SPEF    ?= $(wildcard $(BUILD)/$(STAGE)/$(DESIGN_TOP)_ss.spef)
+TARGET_CHAINS  ?= $(PLACE_DIR)/scan_chains.rpt
+TARGET_DIR     := $(BUILD)/targets/$(STAGE)
+TARGET_NETLIST ?= $(if $(filter final,$(STAGE)),$(BUILD)/final,$(TARGET_DIR))/$(DESIGN_TOP).v
+TARGET_THREADS := 2
+
+.PHONY: targets check-vt-share check-gated-flops check-scan-shift check-power-ratios
+targets: check-vt-share check-gated-flops check-scan-shift check-power-ratios
+
+$(TARGET_DIR)/$(DESIGN_TOP).v: $(TARGET_DB)
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -exit -log $(@D)/netlist.log \
+	  scripts/scan_shift/write_netlist.tcl > /dev/null
+
+check-vt-share: $(TARGET_DB)
+	@mkdir -p $(TARGET_DIR)
+	CHECK_DB=$< openroad -no_init -no_splash -exit -log $(TARGET_DIR)/vt_share.log \
+	  scripts/check_vt_share.tcl > /dev/null && grep -E "^(FIGURE|PASS)" $(TARGET_DIR)/vt_share.log \
+	  || { tail -20 $(TARGET_DIR)/vt_share.log; exit 1; }
+
+check-gated-flops: $(TARGET_DB)
+	@mkdir -p $(TARGET_DIR)
+	THREADS=$(TARGET_THREADS) CHECK_DB=$< openroad -no_init -no_splash -exit -log $(TARGET_DIR)/gated_flops.log \
+	  scripts/check_gated_flops.tcl > /dev/null && grep -E "^(FIGURE|PASS)" $(TARGET_DIR)/gated_flops.log \
+	  || { tail -20 $(TARGET_DIR)/gated_flops.log; exit 1; }
+
+check-scan-shift: $(TARGET_NETLIST) $(TARGET_CHAINS)
+	scripts/scan_shift/run.sh $(TARGET_NETLIST) $(TARGET_CHAINS) $(TARGET_DIR)/scan_shift
+
+check-power-ratios: $(TARGET_NETLIST) $(TARGET_DB)
+	THREADS=$(TARGET_THREADS) scripts/power_ratios/run.sh $(TARGET_NETLIST) $(TARGET_DB) \
+	  $(TARGET_DIR)/power $(TARGET_SPEF)
+
 # -----------------------------------------------------------------------------
 # Cleaning
 # -----------------------------------------------------------------------------
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(SCAN_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(PLACE_DIR) \
-	  $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early
+	  $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early

@@ -22,21 +22,22 @@ repair, plus the macro area, over the core area. The floorplan stage takes
 both areas from the scan checkpoint, where they are recorded before the flops
 are swapped, so the outline does not move with scan.
 
-The table gives the derivation for the netlist at 16 lanes.
+The table gives the derivation for the netlist at 8 lanes (run P3 of the
+run table).
 
 =====================================  ==============  ==========================
 Quantity                               Value           Derivation
 =====================================  ==============  ==========================
-Standard cells, synthesized            7,561 um2       LEF area, before scan
+Standard cells, synthesized            6,121 um2       LEF area, before scan
 Macros                                 11,690.7 um2    3 x 1,556.1, 3 x 1,404.5,
                                                        4 x 702.2
-Core area                              36,324 um2      (7,561 + 11,690.7) / 0.53
-Core                                   225.504 x       sqrt(1.4 A), rounded to
-                                       161.190 um      sites (0.054) and rows
+Core area                              33,618 um2      (6,121 + 11,690.7) / 0.53
+Core                                   216.918 x       sqrt(1.4 A), rounded to
+                                       154.980 um      sites (0.054) and rows
                                                        (0.27)
 Core margin                            2.16 um         8 rows, 40 sites
-Die                                    229.824 x       core plus margin
-                                       165.510 um
+Die                                    221.238 x       core plus margin
+                                       159.300 um
 =====================================  ==============  ==========================
 
 The outline follows each synthesis until RTL freeze and is fixed from then on.
@@ -143,14 +144,11 @@ each, against a minimum of two tracks.
 4 Clocking
 ==========
 
-core_clk enters at the north-west corner. A trunk on M6 and M7, at double width
-and double spacing, takes it to the centre of the core, and an H-tree takes it
-to the unit clock gates. Each unit gate is a ``nuc_clock_gate`` wrapper, and
-synthesis adds gates for registers with a common enable below them, so no path
-has more than two gates. The SRAM clock pins join the register tree after the
-tree is built, so that the tree builder does not balance them on a tree of
-their own. apb_clk has its own small tree in the south. The tree is built in a
-later stage.
+core_clk enters at the north-west corner. The plan is a trunk on M6 and M7, at
+double width and double spacing, to the centre of the core, and an H-tree from
+there to the unit clock gates. Each unit gate is a ``nuc_clock_gate`` wrapper,
+and synthesis adds gates for registers with a common enable below them, so no
+path has more than two gates. apb_clk has its own small tree in the south.
 
 The insertion budget at the SS corner is given below.
 
@@ -172,6 +170,72 @@ average of 51 ohm/um.
 Synthesis inserts ICGx1 gates for every group of at least four flops that
 share an enable. Their SE pin is tied low in synthesis and moved to scan_en by
 the scan stage, as is that of every wrapper gate.
+
+4.1 Clock tree stage
+--------------------
+
+``flow/cts.tcl`` builds both trees with the stock tree builder and repairs the
+placement against them. The steps are these:
+
+* Every clock gate (13 unit gates and 130 fine-grained gates, one of them on
+  apb_clk) takes ICGx4_ASAP7_75t_L in place of ICGx1_ASAP7_75t_R. At SS the
+  RVT gate cost about 58 ps a level, and its output slew slowed the tree
+  below it.
+* The ten SRAM clock pins are disconnected, so that the tree builder does not
+  put them on a macro tree of their own.
+* clock_tree_synthesis builds a tree for the port net and one for the output
+  of every gate, with sink clustering (30 sinks, 60 um), BUFx12 and BUFx16f
+  LVT buffers and a BUFx24 root. It takes the insertion delay of each gate
+  into account and balances the branches with delay buffers.
+* Each SRAM gets a BUFx16f of its own, 7 um outside its pin edge, driven by
+  the net that feeds the nearest register leaf buffer. The SRAM is then one
+  buffer below that net, as the flops of the leaf are. Hung directly on the
+  leaf net, u_dual was clocked 145 ps late over the wire to its pin.
+* The constraints are read again with ``::clock_tree_built`` set, so that the
+  clocks are propagated and the port budgets count from the mean arrival.
+* Slew and capacitance, then setup and hold are repaired with the SS and FF
+  views loaded together, and the placement is legalized again.
+
+Repair runs in functional mode. The SI pins keep their hold checks in that
+mode, and the scan chains link flops of every branch, so the skew of the tree
+appears as hold misses on the chains. Hold repair is allowed buffers up to
+half the instance count for that reason.
+
+4.2 Measured tree
+-----------------
+
+The tree is measured by ``scripts/check_clock_tree.tcl`` on the late arrival
+of the rising edge at every register and SRAM clock pin of core_clk, derates
+included. The results at SS are given below.
+
+===========================  ===========  ===========
+Quantity                     Target       After tree
+===========================  ===========  ===========
+Insertion delay, max         350 ps       577 ps
+Insertion delay, mean                     477 ps
+Insertion delay, min                      433 ps
+Skew                         80 ps        143 ps
+SRAM clock pins                           434 to 577 ps
+Clock tree pin slew, max                  248 ps
+===========================  ===========  ===========
+
+The latest pin is the clock pin of u_row_sum, and the largest slew is at the
+input of the buffer of u_dual, 128 um from its parent net. ``make
+check-clock-tree`` runs the same measurement on the final layout with the
+extracted SS parasitics. A limit looser than the target is refused.
+
+The tree misses both targets. The stock builder gives every gate output a tree
+of three buffer levels, whatever its fanout, so a path through two gates
+passes nine buffers and two gates below the trunk. The balancing then delays
+the ungated branch to the deepest gated branch, with up to 18 delay buffers in
+a row while the gates were ICGx1. A tree that meets the budget needs a trunk
+and H-tree of its own to the unit gates, gates that drive their few loads
+directly, and the tree builder only on the leaf nets.
+
+The skew also costs hold buffers. Of the 15,556 that the clock tree stage
+inserts, the last of each chain feeds an SI pin in 3,388 cases, an SRAM input
+in 952 and logic in 2,817. Chains that end on logic also lengthen setup paths
+(eleven buffers in series ahead of the write data of u_primal).
 
 5 Power grid
 ============
@@ -289,6 +353,10 @@ Floorplan   flow/floorplan.tcl,      floorplan/pertuis_nuc.odb   CORE_UTILIZATIO
 Grid        flow/grid.tcl            grid/pertuis_nuc.odb        TAP_DISTANCE, halos, straps
 Placement   flow/place.tcl,          place/pertuis_nuc.odb       PLACE_DENSITY, SCAN_CHAINS,
             flow/stitch.tcl                                      PLACE_DONT_USE, repair margins
+Clock tree  flow/cts.tcl,            cts/pertuis_nuc.odb         CTS_BUFFERS, CTS_ROOT_BUFFER,
+            flow/corners.tcl                                     clusters, hold margins
+Routing     flow/route.tcl           route/pertuis_nuc.odb       layer adjustments, setup gate
+Final       flow/final.tcl           final/pertuis_nuc.odb       views and parasitics
 ==========  =======================  ==========================  ====================================
 
 Synthesis reads the RTL with read_slang, flattens it and maps at the SS
@@ -335,3 +403,131 @@ In shift mode OpenSTA passes no clock edge through a gate whose SE is held at
 1, so the gated registers look unclocked there. check_setup is therefore
 judged in functional mode only, and the shift mode is timed by the sign-off
 command's early run.
+
+10 Project checks
+=================
+
+``make targets`` runs the block's own targets on a layout, those that the
+sign-off command does not judge. Every check reads the stage named by STAGE,
+``final`` by default, so ``make targets STAGE=place`` judges the placed
+database. The netlist is written from that database into
+``build/targets/STAGE/``, and the chain record is the report of the stitch
+step in ``build/place/``. Each check fails when its target is missed or when
+it cannot run, and ``make -k targets`` runs the others past a failure.
+
+The checks, their limits and their inputs are listed below.
+
+======================  ==================================  ===========================
+Check (make target)     Limit                               Reads
+======================  ==================================  ===========================
+check-vt-share          SLVT cells at most 25% of the       database
+                        standard cells
+check-gated-flops       at least 90% of the flops clocked   database, SS Liberty
+                        through a clock gate
+check-scan-shift        every chain shifts its pattern      netlist, chain record,
+                        with its recorded length and        cell models
+                        inversion
+check-power-ratios      idle at most 14% and streaming at   netlist, database, SPEF
+                        most 50% of solve power             where it exists, func SDC,
+                                                            TT Liberty
+======================  ==================================  ===========================
+
+SLVT cells are those whose master ends in ``_ASAP7_75t_SL``. The share is
+judged on the standard cells without taps and fill (LEF classes CORE WELLTAP
+and CORE SPACER). The share with them counted is printed too, and macros are
+counted in neither.
+
+A flop counts as gated when its clock pin leads back through buffers and
+inverters, as Liberty marks them, to the GCLK output of an ICG cell. A flop
+whose clock comes from anything else than a gate or a clock port fails the
+check on its own. The macros are not counted.
+
+The scan shift check simulates the netlist in Icarus with zero-delay models,
+which Yosys writes from the Liberty views of the flow into the build folder.
+The clock gates use the model of the four-state reset check, and the SRAMs the
+corrected kit models. scan_en and test_mode are held at 1, both resets
+deasserted and both clocks run at 10 ns. The core_clk chains shift first with
+apb_clk stopped, then chain 15 with core_clk stopped, so a flop on the wrong
+clock breaks its chain. Each chain gets a pseudo-random pattern of its own,
+and after its recorded length scan_out must show every bit for 128 more
+cycles, inverted once a flop because SDFH drives QN only. The first and last
+flops of the record are compared too, so a reversed or exchanged chain fails.
+
+The power check runs the workload of the testbench on the netlist in Verilator
+under a wrapper top, which dumps the activity of dut as SAIF. The run is
+repeated with dumps from time 0 to the start and to the end of each window
+that the workload prints (idle, streaming and solve), and the window's
+activity is the difference of the two. OpenROAD then reads the database with
+the TT views, the func SDC and the SPEF, or with parasitics estimated from the
+placement where there is no SPEF yet. Standard-cell power is the design power
+less that of the macros. A window shorter than 2 us, or one that annotates
+fewer than 95% of the pins, gives no sound figure and fails the check.
+
+11 Routing and hand-off views
+=============================
+
+``flow/route.tcl`` routes the block on M2 to M7 for signals and M4 to M7 for
+clocks, with every layer derated by 25% for global routing. M8 and M9 carry
+only the supply mesh. Global routing must finish without overflow, or the
+stage stops there. The timing is then estimated on the global routes at SS
+and FF, setup and hold are repaired at both corners, and the placement is
+legalized with the routes kept up to date. Detailed routing runs on 8 threads
+only when setup at SS is no worse than -50 ps after that repair.
+
+ASAP7's technology LEF has no antenna rules, so check_antennas finds nothing
+by construction. Filler cells (FILLER and FILLERxp5, RVT) close every row
+after detailed routing. They carry no metal above the M1 rails, so they break
+no routed spacing, and no decap cell is used.
+
+``flow/final.tcl`` writes the database and the DEF before extraction, which
+drops the router's patches. The hand-off views in ``build/final/`` are listed
+below.
+
+=========================  ===============================================
+File                       Content
+=========================  ===============================================
+pertuis_nuc.odb            final database, the input of sign-off
+pertuis_nuc.def            the same layout in DEF
+pertuis_nuc.v              netlist with scan, without taps and fillers
+pertuis_nuc_ss.spef        parasitics for the SS corner
+pertuis_nuc_ff.spef        parasitics for the FF corner
+pertuis_nuc.lef            abstract of the block
+pertuis_nuc.gds            layout, cells kept as instances
+=========================  ===============================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction, and the final timing reads one for each corner. The GDS is
+streamed by KLayout from the DEF with the platform's layer map, and the cells
+come from the kit's GDS of each Vt. The fakeram macros have no GDS and stay
+empty cells. The LEF paths of the layer map count from the folder of the
+DEF, so the technology file is generated there.
+
+The results of each stage are given below, at SS for setup and at both
+corners for hold, in functional mode.
+
+=================  ==========  ===========  ==========  ==========  ==========
+Stage              Setup WNS   Setup TNS    Hold SS     Hold FF     Parasitics
+=================  ==========  ===========  ==========  ==========  ==========
+Placement          -16.0 ps    -93 ps       15.3 ps                 placement
+Clock tree         -38.3 ps    -537 ps      11.8 ps     -20.4 ps    placement
+Global route       -318.3 ps   -31,645 ps   -88.8 ps    -105.1 ps   global
+                                                                    routes
+Repair on global   -267.0 ps   -3,739 ps    -16.4 ps    -42.6 ps    global
+routes                                                              routes
+=================  ==========  ===========  ==========  ==========  ==========
+
+Global routing used 23.9% of the resources on M2 to M7 with no overflow. The
+worst path after global route runs through eleven hold buffers of the clock
+tree stage, whose wires the placement estimate underrated. They add 832 ps
+between u_weight.init_wdata[92] and the write data of u_primal.
+
+Setup repair on the global routes brought the worst slack to -63.2 ps, at
+u_weight.product_middle[33], and hold repair then added 1,150 buffers. Five
+long-wire buffers over macros were out of reach of the default search of
+the detailed placer (DPL-0036), so the search is widened to 100 um. After
+legalization the worst paths are SRAM write paths behind chains of hold
+buffers, some of them on single loads of 24 to 27 fF (-267 ps at u_mean
+wd_in[80], thirteen hold buffers). The stage therefore stopped at its setup
+limit, and the layout is not routed in detail. The cause is the
+skew of the tree, which both the hold buffers and the worst setup paths come
+from, so the next step is the tree of section 4.2.

@@ -28,6 +28,9 @@ LIB_CLOCK            := $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 LIB_RTL_CELLS        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 LIB_MACROS           := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 
+# Fast corner from clock tree on: FF, 0.77 V, 25 C
+LIB_FAST             := $(subst _SS_,_FF_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS))
+
 # DFFHQx4 has no scan twin, and the fractional drives crowd the pins
 DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -122,3 +125,41 @@ CAP_MARGIN           := 20
 PLACE_REPAIR_TIMING  := 1
 PLACE_REPAIR_PASSES  := 4
 IMAGE_RESOLUTION     := 0.25
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+CTS_GATE_CELL        := ICGx4_ASAP7_75t_L
+CTS_ROOT_BUFFER      := BUFx24_ASAP7_75t_L
+CTS_BUFFERS          := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_CLUSTER_SIZE     := 30
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUFFER_DISTANCE  := 60
+CTS_SRAM_BUFFER      := BUFx16f_ASAP7_75t_L
+CTS_SRAM_OFFSET      := 7
+CTS_NDR              := none
+CTS_REPAIR_PASSES    := 4
+CTS_SETUP_MARGIN     := 0
+CTS_HOLD_MARGIN      := 10
+# Percent of the instances, for the hold buffers on the scan chains
+CTS_HOLD_BUFFERS     := 50
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+ROUTE_GLOBAL_PASSES  := 50
+ROUTE_REPAIR_PASSES  := 4
+ROUTE_HOLD_MARGIN    := 10
+# Microns in x and y, for repair buffers placed over macros
+ROUTE_DISPLACEMENT   := 100 100
+ROUTE_SETUP_LIMIT    := 50
+ROUTE_END_ITERATION  := 64
+FILL_CELLS           := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Final views
+# -----------------------------------------------------------------------------
+RCX_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS             := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY      := fakeram.*

@@ -117,6 +117,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
     lappend orphans [[[lindex [$old_net getITerms] 0] getInst] getName]
   }
+
+  # A tie that still has loads keeps its net, which must not keep the name
+  # of the port: the netlist writer would join the two
+  if {[$old_net getName] eq "scan_out\[$chain\]"} {
+    $old_net rename "scan_tie_$chain"
+  }
   set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   $port connect $out_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

@@ -47,7 +47,42 @@ core area, and the cell count is of placed cells without taps.
      - 0
      - not run
      - 33,844
-     - 48,470
+     - 48,460
      - `place-lanes.rst`_
 
+   * - P3
+     - d435508
+     - placement
+     - -16.0
+     - -93.2
+     - +15.3
+     - 0
+     - not run
+     - 33,618
+     - 47,004
+     - `cts-route-first.rst`_
+   * - C1
+     - d435508, clock-tree stage in the working tree
+     - clock tree
+     - -38.3
+     - -537
+     - -20.4 (FF)
+     - not run
+     - not run
+     - 33,618
+     - 64,412
+     - `cts-route-first.rst`_
+   * - G1
+     - as C1, route stage in the working tree
+     - global route, stopped at its -50 ps gate
+     - -267.0
+     - -3,739
+     - -42.6 (FF)
+     - 0
+     - not run
+     - 33,618
+     - 68,398
+     - `cts-route-first.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
+.. _cts-route-first.rst: cts-route-first.rst

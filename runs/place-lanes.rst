@@ -20,7 +20,7 @@ Figure                                 P1, 16 lanes    P2, 8 lanes
 Synthesized cells (logic cells)        55,571          45,167
 Flops                                  9,781           8,686
 Standard-cell area before scan         7,561 um2       6,235 um2
-Placed cells without taps              59,152          48,470
+Placed cells without taps              59,152          48,460
 Core                                   225.5 x 161.2   217.6 x 155.5
 Worst setup slack at SS                -32.1 ps        -50.1 ps
 SLVT share of cells                    11.8%           10.8%

@@ -84,6 +84,25 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # =============================================================================
+# Inputs that the design does not read
+# =============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 24"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 31:30 of each pixel half of an input beat are zero and ignored"
+
+# =============================================================================
 # Scan insertion
 # =============================================================================
 [[inserted]]

@@ -45,7 +45,9 @@ Function checks on the RTL (`make function`, commit 4a58fcd): lock, design,
 bench (12 runs, 7 s), coverage (99.6% of lines, 99.0% of branches) and
 mutants (30 of 30, and 19 of 20 in control logic) pass. The four-state reset
 simulation and the scan shift simulation through all 16 chains pass, the
-latter on the placed database.
+latter on the placed database. On the placed database the sign-off
+command's size, structure and crossings checks pass (`-D stage=place`);
+run that way, the pending rows of those checks are reported as stale.
 
 ### Open items and known weaknesses
 

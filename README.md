@@ -46,7 +46,7 @@ bench (12 runs, 7 s), coverage (99.6% of lines, 99.0% of branches) and
 mutants (30 of 30, and 19 of 20 in control logic) pass. The four-state reset
 simulation and the scan shift simulation through all 16 chains pass, the
 latter on the placed database. On the placed database the sign-off
-command's size, structure and crossings checks pass (`-D stage=place`);
+command's size, structure, crossings and gatesim checks pass (`-D stage=place`);
 run that way, the pending rows of those checks are reported as stale.
 
 ### Open items and known weaknesses

@@ -42,7 +42,7 @@ module nuc_blend (
     end
   endfunction
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -84,8 +84,9 @@ module nuc_blend (
   // Word sequence
   // ---------------------------------------------------------------------------
   // A table word enters every second cycle. Stage 0 reads its half vector
-  // word, stage 1 reads the table word, stage 4 writes it back, so table
-  // reads and writes take alternate cycles.
+  // word, stage 1 reads the table word, stage 3 adds the step, stage 4
+  // saturates and stage 6 writes the word back, so table reads (odd stages
+  // after issue) and writes (even) take alternate cycles.
   logic              issuing;
   logic              phase;
   logic              issue;
@@ -157,14 +158,14 @@ module nuc_blend (
       tab_we <= 1'b0;
     end
     else begin
-      tab_ce <= stage_valid[0] | stage_valid[3];
-      tab_we <= stage_valid[3];
+      tab_ce <= stage_valid[0] | stage_valid[5];
+      tab_we <= stage_valid[5];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[3]) begin
-      tab_addr <= table_base + {1'b0, stage_word[3]};
+    if (stage_valid[5]) begin
+      tab_addr <= table_base + {1'b0, stage_word[5]};
     end
     else if (stage_valid[0]) begin
       tab_addr <= table_base + {1'b0, stage_word[0]};
@@ -178,8 +179,8 @@ module nuc_blend (
   logic [127:0]       primal_capture;
   logic [127:0]       offset_capture;
   logic signed [17:0] step [8];
+  logic signed [18:0] offset_sum [8];
   logic signed [15:0] offset_new [8];
-  logic signed [18:0] word_sum;
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[1]) begin
@@ -197,7 +198,6 @@ module nuc_blend (
     logic signed [15:0] offset_value;
     logic signed [17:0] difference;
     logic signed [17:0] shifted;
-    logic signed [18:0] offset_sum;
 
     assign mean_value   = mean_capture[16*entry +: 16];
     assign primal_value = primal_capture[16*entry +: 16];
@@ -206,39 +206,39 @@ module nuc_blend (
     // rshift_round(m - u, k_blend) as one add of the rounding half and a
     // shift. The previous table mean is taken off here, in stage 2, so that
     // stage 3 adds only two terms after the table read, whose data cross the
-    // block from the table SRAMs.
+    // block from the table SRAMs. The sum is registered in stage 3 and
+    // saturated in stage 4, since add and saturation in one cycle were the
+    // longest path of the block.
     assign difference = 18'(mean_value) - 18'(primal_value) + signed'(round_half);
     assign shifted    = difference >>> k_blend;
-    assign offset_sum = 19'(offset_value) + 19'(step[entry]);
 
     always_ff @(posedge gated_clk) begin
       if (stage_valid[2]) begin
         step[entry] <= 18'(signed'(shifted[16:0])) - 18'(previous_mean);
       end
       if (stage_valid[3]) begin
-        offset_new[entry] <= sat16(24'(offset_sum));
+        offset_sum[entry] <= 19'(offset_value) + 19'(step[entry]);
+      end
+      if (stage_valid[4]) begin
+        offset_new[entry] <= sat16(24'(offset_sum[entry]));
       end
     end
 
     assign tab_wdata[16*entry +: 16] = offset_new[entry];
   end
 
-  always_comb begin
-    word_sum = 19'sd0;
-    for (int entry = 0; entry < 8; entry++) begin
-      word_sum = word_sum + 19'(offset_new[entry]);
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Table mean
   // ---------------------------------------------------------------------------
   // The sum is multiplied by the 23-bit reciprocal one bit a cycle, by shift
   // and add. The blend runs twice a frame, so the 23 cycles cost nothing,
-  // while a product in fewer cycles was the longest path of the block.
+  // while a product in fewer cycles was the longest path of the block. The
+  // step of bit 0 is taken with the start of the product, which keeps the
+  // phase as long as before the saturation stage was added.
   localparam int RECIP_BITS = 23;
 
-  logic signed [18:0] word_sum_q;
+  logic signed [17:0] quad_sum [2];
   logic               sum_valid;
   logic               sum_last;
   logic signed [26:0] total;
@@ -250,21 +250,25 @@ module nuc_blend (
   logic signed [50:0] addend;
   logic signed [50:0] product;
 
-  // The word sum is registered before it is added to the total
+  // The word is summed in two halves of four entries, registered in stage
+  // 5, which are added to the total in stage 6
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       sum_last  <= 1'b0;
     end
     else begin
-      sum_valid <= stage_valid[4];
-      sum_last  <= stage_valid[4] & stage_last[4];
+      sum_valid <= stage_valid[5];
+      sum_last  <= stage_valid[5] & stage_last[5];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[4]) begin
-      word_sum_q <= word_sum;
+    if (stage_valid[5]) begin
+      for (int half = 0; half < 2; half++) begin
+        quad_sum[half] <= 18'(offset_new[4*half])     + 18'(offset_new[4*half + 1])
+                        + 18'(offset_new[4*half + 2]) + 18'(offset_new[4*half + 3]);
+      end
     end
   end
 
@@ -273,10 +277,11 @@ module nuc_blend (
       total <= 27'sd0;
     end
     else if (sum_valid) begin
-      total <= total + 27'(word_sum_q);
+      total <= total + 27'(quad_sum[0]) + 27'(quad_sum[1]);
     end
   end
 
+  // Steps 1 to 22 follow the start, which takes bit 0
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       multiply_start <= 1'b0;
@@ -286,13 +291,13 @@ module nuc_blend (
     end
     else begin
       multiply_start <= sum_last;
-      multiply_done  <= multiplying & (multiply_step == 5'(RECIP_BITS - 1));
+      multiply_done  <= multiplying & (multiply_step == 5'(RECIP_BITS - 2));
       if (multiply_start) begin
         multiplying   <= 1'b1;
         multiply_step <= 5'd0;
       end
       else if (multiplying) begin
-        multiplying   <= (multiply_step != 5'(RECIP_BITS - 1));
+        multiplying   <= (multiply_step != 5'(RECIP_BITS - 2));
         multiply_step <= multiply_step + 5'd1;
       end
     end
@@ -303,9 +308,9 @@ module nuc_blend (
   // Half of the 28-bit fraction is added first, for rounding half up
   always_ff @(posedge gated_clk) begin
     if (multiply_start) begin
-      reciprocal_shift <= reciprocal;
-      addend           <= 51'(total);
-      product          <= 51'sd1 <<< 27;
+      reciprocal_shift <= reciprocal >> 1;
+      addend           <= 51'(total) <<< 1;
+      product          <= (51'sd1 <<< 27) + (reciprocal[0] ? 51'(total) : 51'sd0);
     end
     else if (multiplying) begin
       reciprocal_shift <= reciprocal_shift >> 1;

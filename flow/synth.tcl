@@ -57,8 +57,15 @@ set liberty {}
 foreach lib $::env(LIB_LOGIC) {
   lappend liberty -liberty $lib
 }
-# The built-in script with -constr maps, buffers and sizes for the target
-abc {*}$liberty {*}$dont_use -constr $out_dir/abc.constr -D $::env(ABC_DELAY_PS)
+# The script maps, buffers and sizes for the target. With ABC_SCRIPT empty
+# it is the built-in one of -constr; else ABC_SCRIPT gives its commands,
+# separated by semicolons, with {D} for the target.
+set abc_script {}
+if {[info exists ::env(ABC_SCRIPT)] && [string trim $::env(ABC_SCRIPT)] ne ""} {
+  set commands [string map {" " ","} [regsub -all {\s+} [string trim $::env(ABC_SCRIPT)] " "]]
+  set abc_script [list -script "+$commands"]
+}
+abc {*}$liberty {*}$dont_use -constr $out_dir/abc.constr -D $::env(ABC_DELAY_PS) {*}$abc_script
 
 splitnets
 opt_clean -purge

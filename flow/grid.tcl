@@ -26,7 +26,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Standard-cell and macro grid
 # -----------------------------------------------------------------------------
-# M1 and M2 rails, M5 and M6 straps over cells and macros, sparse M7 for the
+# M1 and M2 rails, M5 and M6 straps over cells and macros, M7 for the
 # stack, and M8 and M9 meshes whose M9 straps are the block supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 

@@ -43,7 +43,12 @@ NUM_LANES            := 8
 ADDER_PREFIX_MAP     := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 CLOCK_GATE_CELL      := ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 CLOCK_GATE_MIN_FLOPS := 4
-ABC_DELAY_PS         := 750
+# ABC maps for delay without dc2, whose area rewriting turned the prefix
+# adders into ripple chains (the blend's table add was 19 levels deep, run
+# R2): the built-in script of -constr, without dc2 and dretime
+ABC_DELAY_PS         := 650
+ABC_SCRIPT           := strash; &get -n; &fraig -x; &put; scorr; strash; &get -n; &dch -f; \
+                        &nf {D}; &put; buffer; upsize {D}; dnsize {D}; stime -p
 ABC_DRIVER_CELL      := BUFx2_ASAP7_75t_R
 ABC_LOAD_FF          := 3.9
 TIE_HIGH_CELL        := TIEHIx1_ASAP7_75t_R H
@@ -92,6 +97,10 @@ MACRO_ROW_HALO_Y     := 2
 ROW_MIN_WIDTH        := 14
 MACRO_GRID_HALO      := 2
 
+# M7 to M9 at half the pitch of run R2, whose SRAMs in the north-east corner
+# dropped 6.4% through the few M6 to M7 and M7 to M8 vias between them and
+# the nearest M9 strap; ten M9 pin straps a rail, the last over the east
+# column of SRAMs
 M5_STRAP_WIDTH       := 0.12
 M5_STRAP_SPACING     := 0.072
 M5_STRAP_PITCH       := 5.4
@@ -102,15 +111,15 @@ M6_STRAP_PITCH       := 5.4
 M6_STRAP_OFFSET      := 0.513
 M7_STRAP_WIDTH       := 0.544
 M7_STRAP_SPACING     := 0.192
-M7_STRAP_PITCH       := 21.6
+M7_STRAP_PITCH       := 10.8
 M7_STRAP_OFFSET      := 2.7
 M8_STRAP_WIDTH       := 1.6
 M8_STRAP_SPACING     := 1.6
-M8_STRAP_PITCH       := 43.2
+M8_STRAP_PITCH       := 21.6
 M8_STRAP_OFFSET      := 5.4
 M9_STRAP_WIDTH       := 1.6
 M9_STRAP_SPACING     := 1.6
-M9_STRAP_PITCH       := 43.2
+M9_STRAP_PITCH       := 21.6
 M9_STRAP_OFFSET      := 5.4
 V6_CUT_PITCH         := 0.078
 V8_CUT_PITCH         := 0.114
@@ -122,7 +131,7 @@ V8_CUT_PITCH         := 0.114
 PLACE_DONT_USE       := *_ASAP7_75t_L
 PLACE_DENSITY        := 0.60
 PLACE_ROUTABILITY    := 0
-SLEW_MARGIN          := 20
+SLEW_MARGIN          := 30
 CAP_MARGIN           := 20
 PLACE_REPAIR_TIMING  := 1
 PLACE_REPAIR_PASSES  := 4
@@ -135,7 +144,7 @@ CTS_GATE_CELL        := ICGx4_ASAP7_75t_SL
 # A gate drives at most this many loads within this span (um), else a level
 # of driver buffers
 CTS_GATE_COUNT       := 20
-CTS_GATE_SPAN        := 300
+CTS_GATE_SPAN        := 80
 CTS_DRIVER_BUFFER    := BUFx16f_ASAP7_75t_SL
 # A gate whose loads are all registers is cloned, one copy for each group
 CTS_CLONE_COUNT      := 24
@@ -181,7 +190,7 @@ CTS_HOLD_BUFFERS     := 50
 # -----------------------------------------------------------------------------
 ROUTE_GLOBAL_PASSES  := 50
 ROUTE_REPAIR_PASSES  := 4
-ROUTE_HOLD_MARGIN    := 10
+ROUTE_HOLD_MARGIN    := 20
 # Microns in x and y, for repair buffers placed over macros
 ROUTE_DISPLACEMENT   := 100 100
 # Setup slack (ps) at SS after repair on the global routes below which the

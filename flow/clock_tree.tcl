@@ -431,18 +431,32 @@ proc ptree::pad_below {net padded} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
     set value [expr {[dict get $slacks $iterm] - $padded}]
-    set count 0
+    # The lack is made up by coarse pads (a delay cell) as far as they go,
+    # and the rest by fine pads: for the same delay a delay cell switches a
+    # fraction of the charge of a chain of buffers
+    set masters {}
+    set delay 0.0
     if {$value > [setting PAD_WINDOW]} {
-      set count [expr {max(1, int(floor(($value - [setting PAD_WINDOW] / 2.0) / [setting PAD_DELAY])))}]
+      set lack [expr {$value - [setting PAD_WINDOW] / 2.0}]
+      set coarse 0
+      if {[setting PAD_COARSE_BUFFER] ne ""} {
+        set coarse [expr {int(floor($lack / [setting PAD_COARSE_DELAY]))}]
+      }
+      set fine [expr {int(floor(($lack - $coarse * [setting PAD_COARSE_DELAY]) / [setting PAD_DELAY]))}]
+      if {$coarse + $fine == 0} {
+        set fine 1
+      }
+      set masters [concat [lrepeat $coarse [setting PAD_COARSE_BUFFER]] [lrepeat $fine [setting PAD_BUFFER]]]
+      set delay [expr {$coarse * [setting PAD_COARSE_DELAY] + $fine * [setting PAD_DELAY]}]
     }
     set inst [$iterm getInst]
     set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
     set below [$output getNet]
-    if {$count} {
+    if {[llength $masters]} {
       lassign [item $iterm] iterm x y
       set input $iterm
-      for {set index 0} {$index < $count} {incr index} {
-        set pad [buffer [setting PAD_BUFFER] pad [setting PAD_CLOCK] $x $y]
+      foreach master $masters {
+        set pad [buffer $master pad [setting PAD_CLOCK] $x $y]
         $input disconnect
         $input connect [[$pad findITerm Y] getNet]
         set input [$pad findITerm A]
@@ -450,7 +464,7 @@ proc ptree::pad_below {net padded} {
       }
       $input connect $net
     }
-    pad_below $below [expr {$padded + $count * [setting PAD_DELAY]}]
+    pad_below $below [expr {$padded + $delay}]
   }
 }
 

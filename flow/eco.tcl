@@ -2,11 +2,12 @@
 # eco.tcl : timing repair on the routed database, on extracted parasitics
 # -----------------------------------------------------------------------------
 # The route stage repairs on global-route estimates. This stage extracts the
-# routed layout, pads the clock tree once more on the extracted clock wires,
-# repairs what is left at SS and FF (hold first, then setup) and routes only
-# the nets that the pads and the repair changed. Cells that were there
-# before stay where they are; new and resized cells are legalized around
-# them.
+# routed layout, repairs what is left at SS and FF (hold first, then setup)
+# and routes only the nets that the repair changed, and those of the cells
+# beside changed cells. Cells that were there before stay where they are;
+# new and resized cells are legalized around them. The clock tree is not
+# padded again here: pads on the extracted wires raised the latest register
+# from 413 ps to 462 ps (run E1).
 source flow/corners.tcl
 read_db $::env(ROUTE_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
@@ -87,13 +88,6 @@ foreach name [dict keys $drc_nets] {
 }
 utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed again"
 
-# The tree is evened out once more on the extracted clock wires
-source flow/clock_tree.tcl
-foreach clock {core_clk apb_clk} {
-  ptree::pad $clock extracted
-}
-ptree::write_report $out_dir/clock_pads.rpt
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
 repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
@@ -119,23 +113,62 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets of added, resized or moved cells lose their wires and are routed again
+# Nets of added, resized or moved cells lose their wires and are routed
+# again, and so do the nets of the cells beside them (within ECO_NEIGHBOUR
+# um of a changed cell's outline): the detailed route stopped with DRT-1231
+# on the SE pin of a register next to new hold buffers (run E1), a pin
+# whose own net had kept its wires
 set dirty {}
-foreach inst $changed {
+proc mark_nets {inst {clocks 1}} {
+  upvar #0 dirty dirty
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && ($clocks || [$net getSigType] ne "CLOCK")} {
       dict set dirty [$net getName] $net
     }
   }
 }
-foreach {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach inst $changed {
+  mark_nets $inst
+}
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_NEIGHBOUR) * $dbu)}]
+set bin   [expr {5 * $dbu}]
+set bins  {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} continue
+      foreach other [dict get $bins "$bx $by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        mark_nets $other 0
+        incr neighbours
+      }
+    }
   }
 }
-utl::info FLW 101 "[dict size $dirty] nets routed again"
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict values $dirty]
+utl::info FLW 101 "[dict size $dirty] nets routed again, of [llength $changed] changed cells and $neighbours cells beside them"
 
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/drc.rpt \

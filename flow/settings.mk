@@ -168,6 +168,11 @@ CTS_MACRO_OFFSET     := 7
 # Pad buffers even out the leaves at SS; the SRAMs are clocked ahead by the advance
 CTS_PAD_BUFFER       := BUFx4f_ASAP7_75t_SL
 CTS_PAD_DELAY        := 18
+# Coarse pads, a delay cell, make up what they can of a lack first: by the
+# SS Liberty, HB4xp67 gives about 45 ps for a quarter of the internal energy
+# of one BUFx4f, which gives about 15 ps
+CTS_PAD_COARSE_BUFFER := HB4xp67_ASAP7_75t_SL
+CTS_PAD_COARSE_DELAY := 45
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
 CTS_MACRO_ADVANCE    := 40
@@ -190,7 +195,7 @@ CTS_HOLD_BUFFERS     := 50
 # -----------------------------------------------------------------------------
 ROUTE_GLOBAL_PASSES  := 50
 ROUTE_REPAIR_PASSES  := 4
-ROUTE_HOLD_MARGIN    := 20
+ROUTE_HOLD_MARGIN    := 10
 # Microns in x and y, for repair buffers placed over macros
 ROUTE_DISPLACEMENT   := 100 100
 # Setup slack (ps) at SS after repair on the global routes below which the
@@ -205,10 +210,12 @@ FILL_CELLS           := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASA
 # -----------------------------------------------------------------------------
 # Timing ECO on the routed database
 # -----------------------------------------------------------------------------
-# The ECO's detailed route stopped with DRT-1231 (an SE pin without access
-# point next to new hold buffers, run E1), so the routed database is only
-# filled until the stage routes again the nets of such pins
-ECO_ENABLE           := 0
+# The ECO repairs on extracted parasitics and routes again the nets of the
+# changed cells and of the cells within ECO_NEIGHBOUR um of them: its
+# detailed route had stopped with DRT-1231 on an SE pin next to new hold
+# buffers when only the changed cells' nets were routed again (run E1)
+ECO_ENABLE           := 1
+ECO_NEIGHBOUR        := 1.0
 ECO_HOLD_MARGIN      := 5
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4

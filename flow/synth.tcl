@@ -23,6 +23,15 @@ read_slang -D SYNTHESIS --top $top -G NUM_LANES=$::env(NUM_LANES) \
   {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
 
+# Unpacked arrays become memories, which synth would merge into one wide
+# word, so that element e, bit b of a W-bit array came out as [0][e*W+b].
+# Mapped to registers here, they keep the RTL's names [e][b], by which the
+# RTL comparison pairs registers.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------

@@ -387,12 +387,26 @@ proc ptree::build {clock port macro_pins} {
 # Padding
 # -----------------------------------------------------------------------------
 # Late arrival of the rising edge at the slow corner, derates included, at
-# every register and SRAM clock pin. The target is the latest register. Going
-# down from the root, a stage whose whole subtree arrives more than the window
-# ahead of its target gets pad buffers ahead of its input, one for each pad
-# delay it lacks, so that a gate's subtree is padded once above the gate
-# rather than at each of its leaves. SRAM pins aim at the target less the
-# macro advance, so that the SRAMs' 50 ps hold needs few buffers.
+# every register and SRAM clock pin. The target is the latest register whose
+# clock path has no pad, so that a pad that overshoots does not raise the
+# target of the next round. Going down from the root, a stage whose whole
+# subtree arrives more than the window ahead of its target gets pad cells
+# ahead of its input, so that a gate's subtree is padded once above the gate
+# rather than at each of its leaves; a pad chain whose subtree arrives more
+# than half the window after the target loses pads from its top. SRAM pins
+# aim at the target less the macro advance, so that the SRAMs' 50 ps hold
+# needs few buffers.
+proc ptree::is_pad {inst} {
+  return [string match ctree_*_pad_* [$inst getName]]
+}
+
+proc ptree::pad_delay {inst} {
+  if {[[$inst getMaster] getName] eq [setting PAD_COARSE_BUFFER]} {
+    return [setting PAD_COARSE_DELAY]
+  }
+  return [setting PAD_DELAY]
+}
+
 proc ptree::is_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
@@ -425,18 +439,40 @@ proc ptree::subtree_slack {net latest macro_advance} {
   return $least
 }
 
-proc ptree::pad_below {net padded} {
+proc ptree::pad_below {net padded trim} {
   variable slacks
   variable pads
+  variable unpads
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
     set value [expr {[dict get $slacks $iterm] - $padded}]
-    # The lack is made up by coarse pads (a delay cell) as far as they go,
-    # and the rest by fine pads: for the same delay a delay cell switches a
-    # fraction of the charge of a chain of buffers
+    # A late pad chain loses pads from its top while it stays late
+    set removed 0.0
+    while {$value < -[setting PAD_WINDOW] / 2.0 && [is_pad [$iterm getInst]]} {
+      set pad     [$iterm getInst]
+      set value   [expr {$value + [pad_delay $pad]}]
+      set removed [expr {$removed + [pad_delay $pad]}]
+      set output [[$pad findITerm Y] getNet]
+      set load   {}
+      foreach other [$output getITerms] {
+        if {![$other isOutputSignal]} {
+          set load $other
+        }
+      }
+      $load disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      $load connect $net
+      set iterm $load
+      incr unpads
+      if {![dict exists $slacks $iterm]} break
+    }
+    if {[is_sink $iterm]} continue
+    # The lack is made up by coarse pads as far as they go, and the rest by
+    # fine pads
     set masters {}
     set delay 0.0
-    if {$value > [setting PAD_WINDOW]} {
+    if {!$trim && $value > [setting PAD_WINDOW]} {
       set lack [expr {$value - [setting PAD_WINDOW] / 2.0}]
       set coarse 0
       if {[setting PAD_COARSE_BUFFER] ne ""} {
@@ -464,33 +500,40 @@ proc ptree::pad_below {net padded} {
       }
       $input connect $net
     }
-    pad_below $below [expr {$padded + $delay}]
+    pad_below $below [expr {$padded + $delay - $removed}] $trim
   }
 }
 
-proc ptree::pad {clock {parasitics -placement}} {
+# With trim set, a round only takes pads off late chains
+proc ptree::pad {clock {parasitics -placement} {trim 0}} {
   variable report
   variable slacks
   variable pads
+  variable unpads
   set slacks {}
   set pads 0
+  set unpads 0
   set ::env(CTS_PAD_CLOCK) $clock
   # "extracted" keeps the parasitics that the caller has read
   if {$parasitics ne "extracted"} {
     estimate_parasitics $parasitics
   }
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set latest 0.0
-  set latest [latest_register $port_net]
+  set before [latest_register $port_net 0]
+  set latest [latest_register $port_net 1]
+  if {$latest <= 0.0} {
+    set latest $before
+  }
   subtree_slack $port_net $latest [setting MACRO_ADVANCE]
-  pad_below $port_net 0.0
-  lappend report [format "%-10s latest register %.1f ps, %d pad buffers (parasitics %s)" \
-    $clock $latest $pads $parasitics]
+  pad_below $port_net 0.0 $trim
+  lappend report [format "%-10s %s: target %.1f ps (latest register without pads), latest %.1f ps before, %d pads added, %d removed (parasitics %s)" \
+    $clock [expr {$trim ? "trim" : "pad"}] $latest $before $pads $unpads $parasitics]
   return $pads
 }
 
-# Latest arrival over the registers (not the SRAMs) below a net
-proc ptree::latest_register {net} {
+# Latest arrival over the registers (not the SRAMs) below a net; with
+# unpadded set, over those whose clock path below the net has no pad
+proc ptree::latest_register {net unpadded} {
   set latest 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -499,9 +542,9 @@ proc ptree::latest_register {net} {
       if {![[$inst getMaster] isBlock]} {
         set latest [expr {max($latest, [sink_arrival $iterm])}]
       }
-    } else {
+    } elseif {!($unpadded && [is_pad $inst])} {
       set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-      set latest [expr {max($latest, [latest_register [$output getNet]])}]
+      set latest [expr {max($latest, [latest_register [$output getNet] $unpadded])}]
     }
   }
   return $latest

@@ -79,13 +79,14 @@ utl::info FLW 52 "$gates clock gates resized"
 
 # Propagated clocks. The new buffers are legalized first, since a buffer
 # at the centre of its sinks can sit on a crowded row, and pad buffers then
-# even out the leaves in CTS_PAD_ROUNDS rounds, legalized after each.
+# even out the leaves in CTS_PAD_ROUNDS rounds, legalized after each. A last
+# round only takes pads off the chains that the rounds before left late.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 detailed_placement
-for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+for {set round 0} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
   foreach clock {core_clk apb_clk} {
-    ptree::pad $clock
+    ptree::pad $clock -placement [expr {$round == $::env(CTS_PAD_ROUNDS)}]
   }
   detailed_placement
 }

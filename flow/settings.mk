@@ -165,14 +165,17 @@ CTS_LEAF_COUNT       := 32
 CTS_LEAF_SPAN        := 40
 CTS_MACRO_BUFFER     := BUFx6f_ASAP7_75t_SL
 CTS_MACRO_OFFSET     := 7
-# Pad buffers even out the leaves at SS; the SRAMs are clocked ahead by the advance
-CTS_PAD_BUFFER       := BUFx4f_ASAP7_75t_SL
-CTS_PAD_DELAY        := 18
-# Coarse pads, a delay cell, make up what they can of a lack first: by the
-# SS Liberty, HB4xp67 gives about 45 ps for a quarter of the internal energy
-# of one BUFx4f, which gives about 15 ps
+# Pads even out the leaves at SS; the SRAMs are clocked ahead by the
+# advance. Both pad cells are delay cells: in run R2 the 1,170 BUFx4f pads
+# took 0.73 of the 2.12 mW idle and 2.10 of the 7.35 mW streaming power,
+# and by the SS Liberty HB1xp67 gives a BUFx4f's 15 to 20 ps for about a
+# fifth of its internal energy and a third of its input capacitance. The
+# delays are the mean of each cell as a pad at SS (run F2 for HB4xp67).
+CTS_PAD_BUFFER       := HB1xp67_ASAP7_75t_SL
+CTS_PAD_DELAY        := 30
+# Coarse pads make up what they can of a lack first
 CTS_PAD_COARSE_BUFFER := HB4xp67_ASAP7_75t_SL
-CTS_PAD_COARSE_DELAY := 45
+CTS_PAD_COARSE_DELAY := 66
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
 CTS_MACRO_ADVANCE    := 40
@@ -199,9 +202,9 @@ ROUTE_HOLD_MARGIN    := 10
 # Microns in x and y, for repair buffers placed over macros
 ROUTE_DISPLACEMENT   := 100 100
 # Setup slack (ps) at SS after repair on the global routes below which the
-# stage stops before detailed routing. The first full pass routes down to
-# -200 ps, so that extracted timing and the whole sign-off can be seen.
-ROUTE_SETUP_LIMIT    := 200
+# stage stops before detailed routing; runs F1 and F2 reached -1.5 ps and
+# +0.1 ps there, and the ECO on the extracted routes repairs what is left
+ROUTE_SETUP_LIMIT    := 100
 ROUTE_END_ITERATION  := 64
 # One filler set for each Vt, since filler_placement needs one of the
 # implant of each neighbour (DPL-0050)

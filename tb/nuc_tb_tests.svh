@@ -100,6 +100,37 @@
   task automatic test_smallest();
     test_case_plain("smallest");
     zero_iteration_frame();
+    negative_mean_frames();
+  endtask
+
+  // Two frames without iterations from tables at a negative constant: the
+  // first blend keeps every entry and stores the constant as the table mean
+  // (the step is zero and the stored mean was cleared), the second takes the
+  // mean off, which leaves the tables and means at zero. The frames' outputs
+  // are not compared, since the bench computes them only for zero offsets.
+  task automatic negative_mean_frames();
+    int sensor;
+    logic signed [15:0] col_value;
+    logic signed [15:0] row_value;
+    sensor    = case_sensor[0];
+    col_value = -16'sd300;
+    row_value = -16'sd200;
+    clear_sensor(sensor);
+    for (int x = 0; x < case_width; x++) table_write(1'b0, sensor[0], x, col_value);
+    for (int y = 0; y < case_height; y++) table_write(1'b1, sensor[0], y, row_value);
+    reg_write(REG_ITER, 32'h0);
+    shadow[7]   = 32'h0;
+    opt_compare = 1'b0;
+    opt_tables  = 1'b0;
+    run_frame(0);
+    reg_expect(REG_MEAN_COL0 + 12'(4 * sensor), 32'hFFFF_FFFF, 32'(col_value),
+               "column table mean after a frame from negative entries");
+    reg_expect(REG_MEAN_ROW0 + 12'(4 * sensor), 32'hFFFF_FFFF, 32'(row_value),
+               "row table mean after a frame from negative entries");
+    run_frame(0);
+    opt_compare = 1'b1;
+    opt_tables  = 1'b1;
+    check_tables_zero(1'b1, "after a second frame from negative entries");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -24,6 +24,13 @@ set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
+# A fixed outline (CORE_WIDTH and CORE_HEIGHT in um, since the RTL freeze)
+# stands in place of the derived one
+if {[string trim $::env(CORE_WIDTH)] ne ""} {
+  set core_width  [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+  set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+}
+
 set margin $::env(CORE_MARGIN)
 set x0 $margin
 set y0 $margin

@@ -69,6 +69,10 @@ SCAN_OUT_BUFFER      := BUFx2_ASAP7_75t_R A Y
 PLACE_SITE           := asap7sc7p5t
 CORE_UTILIZATION     := 53
 CORE_ASPECT          := 1.4
+# Outline fixed at the RTL freeze: run R3's core, derived from its
+# synthesized area at 53% and 1.4:1 (die 223.560 x 160.920 um)
+CORE_WIDTH           := 219.240
+CORE_HEIGHT          := 156.600
 CORE_MARGIN          := 2.16
 EAST_CHANNEL         := 18
 INNER_CHANNEL        := 8
@@ -178,7 +182,10 @@ CTS_PAD_COARSE_BUFFER := HB4xp67_ASAP7_75t_SL
 CTS_PAD_COARSE_DELAY := 66
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
-CTS_MACRO_ADVANCE    := 40
+# Run R3's SRAM pins arrived 54 to 60 ps ahead of the mean register at an
+# advance of 40 ps, which put skew at 97.9 ps; their inputs had at least
+# 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at SS
+CTS_MACRO_ADVANCE    := 10
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
 # Buffer tree of the gates' test enable, rebuilt once the gates are cloned

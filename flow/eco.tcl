@@ -90,6 +90,10 @@ utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed aga
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
+# The nets that hold repair split get global routes before setup repair,
+# which otherwise stopped with RSZ-0074 on such a net (run R4)
+global_route -end_incremental
+global_route -start_incremental
 repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 

@@ -67,6 +67,19 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# The route stage's guides stay in the database, and setup repair builds a
+# changed net's tree from them: in run R4 it stopped with RSZ-0074 on a net
+# whose guides reached 1 of its 22 pins. Without guides it builds Steiner
+# trees; the full global route after the repair gives every net new guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 105 "guides of $cleared nets cleared ahead of the repair"
+
 # Nets that the router left with violations lose their wires, and their
 # non-default rule where they have one: the double-width rule broke the M5
 # rectangle rule on a top net of the clock tree (run R1)

@@ -67,18 +67,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# The route stage's guides stay in the database, and setup repair builds a
-# changed net's tree from them: in run R4 it stopped with RSZ-0074 on a net
-# whose guides reached 1 of its 22 pins. Without guides it builds Steiner
-# trees; the full global route after the repair gives every net new guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
-}
-utl::info FLW 105 "guides of $cleared nets cleared ahead of the repair"
 
 # Nets that the router left with violations lose their wires, and their
 # non-default rule where they have one: the double-width rule broke the M5
@@ -105,7 +93,11 @@ utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed aga
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
-repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
+# Setup repair sizes, swaps and clones but inserts no buffer: rebuffering
+# builds a net's tree from the route stage's global routes, which the
+# database keeps, and stopped with RSZ-0074 on a net whose route reached 1
+# of its 22 pins (run R4), with the guides cleared too
+repair_timing -setup -skip_last_gasp -skip_buffering -max_passes $::env(ECO_REPAIR_PASSES) \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 
 set changed {}

@@ -94,22 +94,21 @@ utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed aga
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
 # Setup repair builds a changed net's tree from the route stage's global
-# routes, which the resizer keeps, and stopped with RSZ-0074 on a net whose
-# route reached 1 of its 22 pins (run R4: with buffering, without it, with
-# the guides cleared). Such a net is made dont_touch and the repair run
-# again, up to five times, with its cells; each one is reported.
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
-                 -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
-    break
+# routes, which the resizer keeps, and stopped the session with RSZ-0074 on
+# a net whose route reached 1 of its 22 pins (run R4: with buffering,
+# without it, with the guides cleared, and past a Tcl catch). The nets of
+# ECO_KEEP_NETS are therefore kept as they are, with their cells.
+foreach name $::env(ECO_KEEP_NETS) {
+  set net [get_nets $name]
+  if {$net eq ""} {
+    utl::error FLW 107 "ECO_KEEP_NETS names $name, which is not a net"
   }
-  if {$attempt >= 5 || ![regexp {Failed to build tree.*net '([^']+)'} $message -> bad_net]} {
-    error $message
-  }
-  utl::warn FLW 106 "setup repair stopped on net $bad_net (RSZ-0074), which is kept as it is with its cells"
-  set_dont_touch [get_nets $bad_net]
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $bad_net]]]
+  set_dont_touch $net
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+  utl::info FLW 106 "net $name and its cells are kept as they are"
 }
+repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
+  -setup_margin $::env(ECO_SETUP_MARGIN)
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -227,6 +227,10 @@ FILL_CELLS           := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASA
 ECO_ENABLE           := 1
 ECO_NEIGHBOUR        := 1.0
 ECO_HOLD_MARGIN      := 5
+# Nets that setup repair leaves alone, with their cells: its tree of net8698
+# from the route stage's global routes reached 1 of the net's 22 pins, and
+# the repair stopped with RSZ-0074 (run R4)
+ECO_KEEP_NETS        := net8698
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
 

@@ -46,9 +46,6 @@ proc extract {db tag} {
   }
 }
 
-# Nets that the repair changes lose their extraction and are estimated from
-# the placement, so that source is set before the SPEF is read
-estimate_parasitics -placement
 extract $::env(ROUTE_DIR)/$::env(DESIGN_TOP).odb routed
 utl::redirectFileBegin $out_dir/timing_before.rpt
 report_corners "Routed timing before the ECO, functional mode, extracted parasitics"
@@ -66,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-
+global_route -start_incremental
 
 # Nets that the router left with violations lose their wires, and their
 # non-default rule where they have one: the double-width rule broke the M5
@@ -93,20 +90,6 @@ utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed aga
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
-# Setup repair builds a changed net's tree from the route stage's global
-# routes, which the resizer keeps, and stopped the session with RSZ-0074 on
-# a net whose route reached 1 of its 22 pins (run R4: with buffering,
-# without it, with the guides cleared, and past a Tcl catch). The nets of
-# ECO_KEEP_NETS are therefore kept as they are, with their cells.
-foreach name $::env(ECO_KEEP_NETS) {
-  set net [get_nets $name]
-  if {$net eq ""} {
-    utl::error FLW 107 "ECO_KEEP_NETS names $name, which is not a net"
-  }
-  set_dont_touch $net
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
-  utl::info FLW 106 "net $name and its cells are kept as they are"
-}
 repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 
@@ -187,12 +170,7 @@ proc destroy_wires {nets} {
 destroy_wires [dict values $dirty]
 utl::info FLW 101 "[dict size $dirty] nets routed again, of [llength $changed] changed cells and $neighbours cells beside them"
 
-# A full global route gives guides to the nets without wires; the others
-# keep their wires. An incremental route held from before the repair let
-# setup repair stop with RSZ-0074 on a net whose global route reached 1 of
-# its 22 pins (run R4).
-global_route -congestion_iterations $::env(ROUTE_GLOBAL_PASSES) \
-  -congestion_report_file $out_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 

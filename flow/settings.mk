@@ -182,10 +182,10 @@ CTS_PAD_COARSE_BUFFER := HB4xp67_ASAP7_75t_SL
 CTS_PAD_COARSE_DELAY := 66
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
-# Run R3's SRAM pins arrived 54 to 60 ps ahead of the mean register at an
-# advance of 40 ps, which put skew at 97.9 ps; their inputs had at least
-# 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at SS
-CTS_MACRO_ADVANCE    := 10
+# Run R4 took the advance to 10 ps for skew (R3's SRAM pins arrived 54 to
+# 60 ps ahead of the mean register) but its ECO stopped with RSZ-0074; the
+# flow stands at R3's 40 ps
+CTS_MACRO_ADVANCE    := 40
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
 # Buffer tree of the gates' test enable, rebuilt once the gates are cloned
@@ -227,10 +227,6 @@ FILL_CELLS           := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASA
 ECO_ENABLE           := 1
 ECO_NEIGHBOUR        := 1.0
 ECO_HOLD_MARGIN      := 5
-# Nets that setup repair leaves alone, with their cells: its tree of net8698
-# from the route stage's global routes reached 1 of the net's 22 pins, and
-# the repair stopped with RSZ-0074 (run R4)
-ECO_KEEP_NETS        := net8698
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
 

@@ -22,25 +22,29 @@ repair, plus the macro area, over the core area. The floorplan stage takes
 both areas from the scan checkpoint, where they are recorded before the flops
 are swapped, so the outline does not move with scan.
 
-The table gives the derivation for the netlist at 8 lanes (run P3 of the
-run table).
+The table gives the derivation for the netlist of the frozen RTL at 8 lanes
+(run R3). From the RTL freeze on, the outline is fixed by CORE_WIDTH and
+CORE_HEIGHT in ``flow/settings.mk`` at these figures, and the floorplan
+stage no longer derives it; with them it wrote the same floorplan as R3.
 
 =====================================  ==============  ==========================
 Quantity                               Value           Derivation
 =====================================  ==============  ==========================
-Standard cells, synthesized            6,121 um2       LEF area, before scan
+Standard cells, synthesized            6,506.8 um2     LEF area, before scan
 Macros                                 11,690.7 um2    3 x 1,556.1, 3 x 1,404.5,
                                                        4 x 702.2
-Core area                              33,618 um2      (6,121 + 11,690.7) / 0.53
-Core                                   216.918 x       sqrt(1.4 A), rounded to
-                                       154.980 um      sites (0.054) and rows
+Core area                              34,333.0 um2    (6,506.8 + 11,690.7) / 0.53,
+                                                       rounded
+Core                                   219.240 x       sqrt(1.4 A), rounded to
+                                       156.600 um      sites (0.054) and rows
                                                        (0.27)
 Core margin                            2.16 um         8 rows, 40 sites
-Die                                    221.238 x       core plus margin
-                                       159.300 um
+Die                                    223.560 x       core plus margin
+                                       160.920 um      (35,975.3 um2)
 =====================================  ==============  ==========================
 
-The outline follows each synthesis until RTL freeze and is fixed from then on.
+Until the freeze the outline followed each synthesis: 216.918 x 154.980 um of
+core for the RTL of runs P3 to R2.
 
 2 Macro placement
 =================
@@ -209,15 +213,27 @@ M5.W.3), and the router left Rect Only markers on M5 at its vias (run R1).
 OpenROAD has no per-net layer range, so these nets are routed on the clock
 layers M4 to M7 rather than on M6 and M7 alone as planned.
 
-The tree is then evened out at SS with placement parasitics. Going down from
+The tree is then evened out at SS with placement parasitics. The target of
+a round is the latest register whose clock path has no pad. Going down from
 the root, a stage whose whole subtree arrives more than 15 ps ahead of the
-latest register gets pad buffers (BUFx4f SLVT, counted at 18 ps each and
-never more than the gap) ahead of its input, so that a subtree is padded once
-above its gate rather than at each leaf. The SRAM pins aim 40 ps ahead of the
-registers, which keeps their 50 ps hold requirement within reach of the data
-launched by the registers, and puts the read paths 40 ps earlier. Three rounds
-are run, each legalized. The route stage runs one more round on the global
-routes, before its repair.
+target gets pads ahead of its input, so that a subtree is padded once above
+its gate rather than at each leaf: delay cells HB4xp67 SLVT (counted at
+66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, never more
+than the gap, and at least one. A pad chain whose subtree arrives more than
+7.5 ps after the target loses pads from its top. The SRAM pins aim 40 ps
+ahead of the target, which keeps their 50 ps hold requirement within reach
+of the data launched by the registers, and puts the read paths 40 ps
+earlier. In run R3 they arrived 54 to 60 ps ahead of the mean register,
+which put skew at 97.9 ps; run R4 cut the advance to 10 ps (their inputs had
+at least 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at
+SS), but its ECO stopped before the layout could be measured, so the flow
+stands at 40 ps. Three rounds are run, each legalized, and a fourth that only takes
+pads off. The route stage runs one more round on the global routes, before
+its repair. The pads are delay cells because BUFx4f pads took 0.73 of the
+2.12 mW of idle power in run R2, and a target fixed at the latest unpadded
+register because a target at the latest register let each round's
+overshoot raise the next (run F2: 365.8 to 435.6 ps); both are recorded in
+the run record *Runs S1 to R3*, section 5.
 
 The clones share their gate's test-enable net, which the placement buffered
 for far fewer pins, so every gate's SE pin gets a buffer tree of its own
@@ -241,29 +257,29 @@ layout with the extracted SS parasitics. A limit looser than the target is
 refused.
 
 The figures at SS are given below: C3 and C4 on the clock-tree database with
-placement parasitics, R1 and R2 on the routed database with its extraction.
-C4, R1 and R2 are the same tree, R2 with double spacing instead of double
-width on its trunk and top nets; the records are in ``runs/tree-route.rst``.
+placement parasitics, the others on the routed database with its
+extraction. R2 is C4's tree routed; F1 has drivers of at most 80 um span
+and BUFx4f pads aimed at the latest register; R3 has the delay-cell pads
+aimed at the latest unpadded register and SRAM pins 40 ps ahead. The
+records are in the run records *Runs C2 to R1* and
+*Runs S1 to R3*.
 
-=========================  =========  =========  =========  ==========  ==========
-Quantity                   Target     C3         C4         R1 routed   R2 routed
-=========================  =========  =========  =========  ==========  ==========
-Insertion delay, max       350 ps     349.4 ps   363.9 ps   462.3 ps    413.0 ps
-Insertion delay, mean                 339.2 ps   353.2 ps   392.8 ps    394.8 ps
-Skew                       80 ps      56.3 ps    55.5 ps    130.5 ps    64.3 ps
-Clock-tree pin slew, max              139.0 ps   125.3 ps   342.1 ps    223.9 ps
-Hold buffers of the stage             2,945      2,926
-=========================  =========  =========  =========  ==========  ==========
+=========================  =========  =========  =========  ==========  ==========  ==========
+Quantity                   Target     C3         C4         R2 routed   F1 routed   R3 routed
+=========================  =========  =========  =========  ==========  ==========  ==========
+Insertion delay, max       350 ps     349.4 ps   363.9 ps   413.0 ps    364.3 ps    376.5 ps
+Insertion delay, mean                 339.2 ps   353.2 ps   394.8 ps    347.8 ps    339.0 ps
+Skew                       80 ps      56.3 ps    55.5 ps    64.3 ps     74.2 ps     97.9 ps
+Clock-tree pin slew, max              139.0 ps   125.3 ps   223.9 ps    161.7 ps    135.6 ps
+=========================  =========  =========  =========  ==========  ==========  ==========
 
-On the placed design the tree is within its targets or close to them, and the
-SRAM pins arrive 43 to 56 ps ahead of the latest register as intended. Once
-routed, skew is within its target (R2) but insertion is not: the drivers
-below the unit gate of u_pixel_path, the widest unit, form nets across most of
-the east half of the core, whose routed delay and slew are far above their
-placement estimate, and the pad buffers of the route stage bring the other
-branches up to them. The driver groups need a bounded span (CTS_GATE_SPAN,
-now 300 um) and, where that gives more than CTS_GATE_COUNT groups, a further
-level; that change has not been run.
+Insertion delay is limited by the tree as built: without any pad its latest
+register, in u_pixel_path below the unit gate, two driver levels and a
+clone, arrives at 364.6 ps on the placement estimate (experiment C8), and
+the pads can only add to that. The widest unit's gate drives about 130
+clones over most of the east half of the core; more levels of drivers, or a
+unit gate of its own for the output buffer (an RTL change), are the levers
+left.
 
 5 Power grid
 ============
@@ -271,7 +287,9 @@ level; that change has not been run.
 The grid runs from the M1 and M2 rails to M8 and M9 meshes, whose M9 straps
 are the block supply pins. The M5 and M6 straps run over cells and macros
 alike. The macro supplies are M4 rails, which the M5 straps reach through V4
-vias. M7 is sparse, since it carries only the stack between M6 and M8.
+vias. M7 carries the stack between M6 and M8; the M7 to M9 pitches are half
+those of run R2, whose north-east SRAMs dropped 6.4% through the few vias
+between them and the nearest M9 strap (run record *Runs S1 to R3*, section 3).
 
 =======  ==========  =========  =========  =========  ================================
 Layer    Direction   Width      Spacing    Pitch      Use
@@ -279,9 +297,9 @@ Layer    Direction   Width      Spacing    Pitch      Use
 M1, M2   horizontal  0.018 um              row        cell rails
 M5       vertical    0.12 um    0.072 um   5.4 um     cells and macro M4 rails
 M6       horizontal  0.288 um   0.096 um   5.4 um     cells and macros
-M7       vertical    0.544 um   0.192 um   21.6 um    stack
-M8       horizontal  1.6 um     1.6 um     43.2 um    mesh
-M9       vertical    1.6 um     1.6 um     43.2 um    mesh and supply pins
+M7       vertical    0.544 um   0.192 um   10.8 um    stack
+M8       horizontal  1.6 um     1.6 um     21.6 um    mesh
+M9       vertical    1.6 um     1.6 um     21.6 um    mesh and supply pins
 =======  ==========  =========  =========  =========  ================================
 
 The M5 and M6 pitch is 20 rows. The vias between M6 and M7 use a cut pitch of
@@ -386,7 +404,7 @@ uses 8 threads, and Yosys runs on one.
 ==========  =======================  ==========================  ====================================
 Stage       Script                   Checkpoint in build/        Main settings
 ==========  =======================  ==========================  ====================================
-Synthesis   flow/synth.tcl (Yosys)   synth/pertuis_nuc.v         NUM_LANES, ABC_DELAY_PS,
+Synthesis   flow/synth.tcl (Yosys)   synth/pertuis_nuc.v         NUM_LANES, ABC_DELAY_PS, ABC_SCRIPT,
                                                                  CLOCK_GATE_MIN_FLOPS, DONT_USE_CELLS
 Scan        flow/scan.tcl            scan/pertuis_nuc.odb        SCAN_EXCLUDE
 Floorplan   flow/floorplan.tcl,      floorplan/pertuis_nuc.odb   CORE_UTILIZATION, CORE_ASPECT,
@@ -405,21 +423,30 @@ ECO         flow/eco.tcl             eco/pertuis_nuc.odb         ECO margins and
 Final       flow/final.tcl           final/pertuis_nuc.odb       views and parasitics
 ==========  =======================  ==========================  ====================================
 
-Synthesis reads the RTL with read_slang, flattens it and maps at the SS
-corner. Flops are LVT, and logic is RVT and SLVT. Placement repairs with RVT
-and SLVT cells too, and leaves LVT to the flops and the clock tree. DFFHQx4 is
-not used, because it has no scan twin. The generic adders are mapped through the
-Kogge-Stone prefix map, multipliers through Booth encoding, and ABC maps,
-buffers and sizes with its own delay script against a target of 750 ps. The
-target is the period less the setup uncertainty (30 ps), the clock-to-QN of a
-scan flop (63 ps), its setup time (23 ps), the 5% late derate and about 90 ps
-for placed wires and fanout buffering. Flops are named after their output bit
-before mapping, so that equivalence can pair them with the RTL.
+Synthesis reads the RTL with read_slang, maps its unpacked arrays to
+registers, flattens it and maps at the SS corner. Flops are LVT, and logic is
+RVT and SLVT. Placement repairs with RVT and SLVT cells too, and leaves LVT to
+the flops and the clock tree. DFFHQx4 is not used, because it has no scan
+twin. The generic adders are mapped through the Kogge-Stone prefix map,
+multipliers through Booth encoding, and ABC maps, buffers and sizes against a
+target of 650 ps with ABC's delay script for ``-constr`` less its first
+rewriting (``dc2``) and ``dretime``: dc2 rewrites for area and turned the
+prefix adders back into ripple chains, which left run R2 124 ps short in
+u_blend; without it the placed slack of R2's RTL went from -56.3 ps to
+-2.5 ps for 317 more cells (run record *Runs S1 to R3*, section 2). The target
+is the period less the setup uncertainty (30 ps), the clock-to-QN of a scan
+flop (63 ps), its setup time (23 ps), the 5% late derate and about 190 ps
+for placed wires, fanout buffering and what ABC's wireless delay model
+leaves out. Flops are named after their output bit before mapping, and the
+unpacked arrays are mapped to registers ahead of the generic synthesis,
+which would otherwise merge each into one wide memory word and name element
+e, bit b of a W-bit array ``[0][e*W+b]``: they keep the RTL's ``[e][b]``,
+by which the equivalence and rtl checks pair registers.
 
 Placement removes the buffers of the logic mapping, places once without the
 pins, stitches the scan chains, places the pins, buffers the ports and places
 again, timing driven, at a target density of 0.60. Slew, capacitance and
-fanout are then repaired with 20% margin, and setup by sizing, Vt swaps,
+fanout are then repaired with margins of 30% on slew and 20% on capacitance (16 scan-enable pins of run R2 were over the slew limit at sign-off), and setup by sizing, Vt swaps,
 cloning and buffering in up to four passes, before detailed placement. The
 congestion is estimated by a global route that is not kept. Routability-driven
 placement is off, because that route shows no overflow.
@@ -523,8 +550,7 @@ full one while the global-route estimate of the pads stood. The timing is
 then estimated on the global routes at SS and FF, setup and hold are
 repaired at both corners, and the placement is legalized with the routes
 kept up to date. The stage fails, and writes no database, when setup at SS
-is worse than ROUTE_SETUP_LIMIT after that repair; the first full pass
-routes down to -200 ps.
+is worse than ROUTE_SETUP_LIMIT (100 ps) after that repair.
 
 ``flow/route.tcl`` routes the repaired database in detail on 8 threads. Its
 layers come from set_routing_layers, since detailed_route refuses its own
@@ -534,10 +560,25 @@ FILLERxp5, RVT) close every row after detailed routing. They carry no metal
 above the M1 rails, so they break no routed spacing, and no decap cell is
 used.
 
-``flow/eco.tcl`` extracts the routed layout, pads the clock tree once more on
-the extracted clock wires, repairs hold and then setup at SS and FF with the
-cells that were there before locked, legalizes the new and resized cells,
-and routes only the nets whose pins changed, before filling again.
+``flow/eco.tcl`` extracts the routed layout in a session of its own, repairs
+hold (5 ps margin) and then setup at SS and FF with the cells that were
+there before locked, legalizes the new and resized cells, and routes again
+the nets whose pins changed and those of every cell within 1 um of a
+changed one, before filling again. Run E1, which routed only the changed
+nets, stopped with DRT-1231 on the SE pin of an untouched register beside
+new hold buffers; with the neighbours' nets, runs F2 and R3 routed their
+changes in 10 minutes with no marker. The stage no longer pads the tree:
+pads on the extracted wires raised E1's latest register from 413 to 462 ps.
+
+The stage has a known weakness: in run R4 its setup repair stopped the
+session with RSZ-0074, since the resizer builds a changed net's tree from
+the route stage's global routes and those of one net (net8698, a placement
+buffer's 22 pins) reached only one pin. Closing and reopening the
+incremental route, running without it, repairing without buffering, a Tcl
+catch and making the net dont_touch did not avoid it (run record *Runs S1
+to R3*, section 9). A run that meets it has no ECO; giving the repair
+global routes made afresh in the session (a full global route ahead of it)
+is the next thing to try.
 
 ``flow/final.tcl`` writes the database and the DEF before extraction, which
 drops the router's patches. The hand-off views in ``build/final/`` are listed
@@ -562,29 +603,26 @@ come from the kit's GDS of each Vt. The fakeram macros have no GDS and stay
 empty cells. The LEF paths of the layer map count from the folder of the
 DEF, so the technology file is generated there.
 
-The results of each stage of run R2 (commit 19c01be's flow, the ECO off) are
-given below, at SS for setup and at both corners for hold, in functional
-mode. Run R1 and the runs before it are in ``runs/tree-route.rst`` and
-``runs/cts-route-first.rst``.
+The results of each stage of run R3 (commit f20f088's flow, from synthesis,
+the ECO on) are given below, at SS for setup and at both corners for hold,
+in functional mode. The runs before it are in the run records *Runs S1 to
+R3*, *Runs C2 to R1* and *Runs P3, C1 and G1*.
 
 =================  ==========  ===========  ==========  ==========  ==========
 Stage              Setup WNS   Setup TNS    Hold SS     Hold FF     Parasitics
 =================  ==========  ===========  ==========  ==========  ==========
-Clock tree (C4)    -41.0 ps    -665 ps      12.3 ps     7.2 ps      placement
-Global route,      -247.9 ps   -16,055 ps   -3.1 ps     -21.2 ps    global
+Clock tree         +0.6 ps     0 ps         10.8 ps     6.5 ps      placement
+Global route,      -73.7 ps    -3,743 ps    -7.3 ps     -13.8 ps    global
 padded                                                              routes
-Repair on global   -128.5 ps   -3,839 ps    -6.8 ps     4.6 ps      global
+Repair on global   +0.1 ps     0 ps         12.4 ps     5.7 ps      global
 routes                                                              routes
-Detailed route     -124.3 ps   -2,506 ps    -9.0 ps     -12.6 ps    extracted
-and fill (final)
+Detailed route     -29.4 ps    -150 ps      6.3 ps      1.8 ps      extracted
+and fill
+ECO (final)        +5.1 ps     0 ps         6.3 ps      3.7 ps      extracted
 =================  ==========  ===========  ==========  ==========  ==========
 
-Global routing took 9 minutes with no overflow, and detailed routing 18
-minutes on 8 threads and 10.8 GB, with no marker left. The worst setup paths
-are in u_blend, offset_capture and offset_new to offset_new and word_sum_q.
-The sign-off run reads hold at FF as -6.2 ps on its own extraction (the
-figure above, -12.6 ps, is the flow's). The ECO stage (run E1, on R1)
-repaired hold and brought setup to -48.6 ps on its own estimate, but its
-detailed route stopped with DRT-1231 on an SE pin next to new hold buffers,
-so it is off (ECO_ENABLE = 0) and the routed database is only filled.
-Routing again the nets of such pins is the next step for it.
+Global routing took 4 minutes with no overflow, detailed routing 17 minutes
+on 8 threads and 10.8 GB with no marker left, and the ECO 10 minutes: 8
+cells changed and 308 nets routed again, with no marker. The sign-off run
+reads the same setup slack at SS (+5.1 ps) and hold of +6.3 ps at SS and
++3.7 ps at FF on its own extraction.

@@ -4,7 +4,7 @@ Pertuis-NUC interface specification
 
 This document gives everything that is seen at the ports and registers of
 ``pertuis_nuc``. The arithmetic behind the data is given in the block
-specification (``doc/specification.rst``).
+specification (Pertuis-NUC block specification).
 
 1 Ports
 =======

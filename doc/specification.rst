@@ -13,7 +13,7 @@ residuals, updates the residuals and writes the corrected frame back.
 The block is one flat level, ``pertuis_nuc``, hardened in ASAP7 at 1.0 GHz
 with ten SRAM macros. The requirements are those of the Pertuis-NUC block
 implementation specification. Ports and registers are given in the interface
-specification (``doc/interface.rst``).
+specification (Pertuis-NUC interface specification).
 
 1 Number formats
 ================
@@ -110,7 +110,7 @@ of the frame:
    N(x) = number of rows where |h(x, y)| < T_clip
    R(y) = sum over x of c(x, y)                                 y < H
 
-D(W-1) and N(W-1) are zero. T_clip has 15 bits, so |D| < 2^25. S, D and N
+D(W-1) and N(W-1) are zero. T_clip has 15 bits, so ``|D| < 2^25``. S, D and N
 cannot overflow their fields at the legal frame sizes, so they are stored
 without saturation.
 
@@ -418,5 +418,14 @@ utilization is standard-cell plus macro area over core area on the
 synthesized netlist before scan, the clock tree and repair. core_clk enters
 at the north-west corner, and the streams leave on the east edge. The
 macro placement, the clock structure and the derivation of the outline are
-given in the floorplan section of the implementation notes
-(``doc/implementation.rst``).
+given in the Pertuis-NUC implementation notes, sections 1 to 4.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit 20244ec, the blend pipeline that the setup
+paths of run R2 called for; no RTL file has changed since. From then on an
+RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with that reason. The outline is fixed with the
+freeze: core 219.240 x 156.600 um and die 223.560 x 160.920 um (35,975.3
+um2), 1.4:1 at 53.00% starting utilization of the frozen RTL's synthesis.

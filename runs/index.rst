@@ -195,6 +195,98 @@ core area, and the cell count is of placed cells without taps.
      - not counted
      - `tree-route.rst`_
 
+   * - S1 to S9
+     - 739a0c9 RTL, synthesis scripts and targets of ABC
+     - synthesis; S1, S4 and S6 placed
+     - -56.3 (S1), -21.1 (S4), -2.5 (S6)
+     - -314.5, -108.4, -4.6
+     - not judged
+     - 0
+     - not run
+     - 33,618 (S1); S4 and S6 derived from their own synthesis
+     - 48,399 (S1), 49,211 (S4), 51,320 (S6, with taps)
+     - `closure.rst`_
+   * - I1 to I3
+     - 739a0c9, grid variants on the floorplan
+     - static drop of a probe script
+     - not timed
+     -
+     -
+     - not run
+     - not run
+     - 33,618
+     - not counted
+     - `closure.rst`_
+   * - F1
+     - eeb3a59, from synthesis
+     - detailed route, fill, final, GDS, whole sign-off
+     - -0.1 (flow), -0.07 (sign-off)
+     - -0.1
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 60,398 (6,345 hold buffers on the global routes)
+     - `closure.rst`_
+   * - F2
+     - 1c84c4d, from synthesis, ECO on
+     - ECO, final, GDS, sign-off without the deck and mutant results
+     - +4.9 (flow)
+     - 0
+     - +4.7 (FF, flow)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `closure.rst`_
+   * - C5 to C8
+     - F1's placement (C5, C6, C8) and 671a5f3's (C7), tree stage alone
+     - clock tree
+     - +0.6 (C7)
+     - 0
+     - +6.5 (FF, C7)
+     - not run
+     - not run
+     - 34,333
+     - not counted
+     - `closure.rst`_
+   * - W1
+     - 671a5f3's synthesis, placed
+     - placement, rtl check
+     - not recorded
+     -
+     -
+     - not judged
+     - not run
+     - 34,333
+     - not counted
+     - `closure.rst`_
+
+   * - R3
+     - f20f088, from synthesis, ECO on
+     - detailed route, ECO, fill, final, GDS, whole sign-off
+     - +5.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 53,762
+     - `closure.rst`_
+
+   * - R4
+     - 13189a8 to 4068897, from the clock tree (SRAM advance 10 ps)
+     - detailed route; ECO stopped with RSZ-0074 in six variants
+     - -33.2 (extracted, before the ECO)
+     - -393.8
+     - -3.5 (SS), -2.5 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `closure.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
+.. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
 .. _tree-route.rst: tree-route.rst

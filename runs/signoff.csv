@@ -7,16 +7,16 @@ pertuis_nuc,bench_solve_start_ns,8182.5
 pertuis_nuc,bench_stream_end_ns,27149.5
 pertuis_nuc,bench_stream_pixels_per_cycle,2
 pertuis_nuc,bench_stream_start_ns,23046.5
-pertuis_nuc,cell_area_um2,7925.19
-pertuis_nuc,core_area_um2,33718.4
-pertuis_nuc,die_area_um2,35346
-pertuis_nuc,excepted_endpoints,1280
+pertuis_nuc,cell_area_um2,7848.44
+pertuis_nuc,core_area_um2,34333
+pertuis_nuc,die_area_um2,35975.3
+pertuis_nuc,excepted_endpoints,1274
 pertuis_nuc,exceptions,16
-pertuis_nuc,hold_slack_ns,-0.008968
+pertuis_nuc,hold_slack_ns,0.00366
 pertuis_nuc,max_delays_ns,6
 pertuis_nuc,period_ns,1
-pertuis_nuc,power_mw,80.8862
-pertuis_nuc,setup_slack_ns,-0.124251
-pertuis_nuc,synth_cells,44539
-pertuis_nuc,timed_endpoints,39342
-pertuis_nuc,wire_length_um,503329
+pertuis_nuc,power_mw,79.9307
+pertuis_nuc,setup_slack_ns,0.005108
+pertuis_nuc,synth_cells,47282
+pertuis_nuc,timed_endpoints,39930
+pertuis_nuc,wire_length_um,469620

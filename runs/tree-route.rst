@@ -10,7 +10,7 @@ Runs C2 to R1: planned clock tree, first detailed route
 1 Clock tree built to plan
 ==========================
 
-Run C1 (``cts-route-first.rst``) showed that the stock tree builder cannot
+Run C1 (run record *Runs P3, C1 and G1*) showed that the stock tree builder cannot
 meet the budget of the implementation specification (clocking section): it
 put three buffer levels under every gate and balanced the ungated registers
 with delay buffers, nine in a row ahead of u_core_reset (insertion 576.6 ps,

@@ -10,99 +10,92 @@ per-pixel residuals at two pixels a cycle. The block is one flat level,
 `pertuis_nuc`, hardened in ASAP7 at 1.0 GHz with ten SRAM macros, by a Yosys
 and OpenROAD Tcl flow driven by make.
 
-![Routed layout, run R2](runs/images/final_r2.png)
+![Routed layout, run R3](runs/images/final_r3.png)
 
-**Status: not signed off.** The RTL, testbench and reference model are
-complete. The first full pass (run R1 from synthesis, and run R2 again from
-the clock tree with the fixes that R1's sign-off called for) takes the block
-to a routed, filled and streamed layout on its final floorplan, with the
-clock tree built to plan, and `make signoff` runs the sign-off command whole
-(both modes, every corner) and the project's own checks on it. Function,
-equivalence with the synthesized netlist, gate-level simulation, DRC, LVS,
-routing, clocks and power pass; setup misses by 124 ps and hold by 9 ps,
-IR drop is 6.4% against 3%, the rtl check reports differences that are not
-analysed yet, insertion delay is 413 ps against 350 ps, and the idle and
-streaming power ratios are over their limits. Every open item
-stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen (commit 20244ec; block
+specification, section 14) and the outline is fixed: core 219.240 x 156.600
+um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at 53.00% starting
+utilization. Run R3, `make signoff` from an empty build folder, took the
+block to a routed, filled and streamed layout and ran the sign-off command
+whole (both modes, every corner): every check of the command passed on it,
+timing included, except four rows of the pending list of the time that no
+longer failed and that the command fails until they are removed; those rows
+are gone now, and the command has not been run whole on that list since.
+Two of the project's own checks fail on R3: core_clk insertion delay
+(376.5 ps against 350 ps) and skew (97.9 ps against 80 ps). Both stand in
+`signoff/pending` with their figures.
 
 ## Targets
 
-The figures come from the runs in [runs/index.rst](runs/index.rst), which
+The figures come from the runs in the run table (`runs/index.rst`), which
 name the commit of their inputs, and from `runs/signoff.csv`, which the
-sign-off run of R2 wrote. The block is one flat level, so its flat timing is
+sign-off run of R3 wrote. The block is one flat level, so its flat timing is
 the sign-off timing itself: no separate flat-timing check exists.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, func and shift, both clocks, SS | >= 0 ps | -124.3 ps (func, SS, extracted) | R2 | open |
-| Hold, both modes, SS, TT and FF | >= 0 ps | -9.0 ps SS, -1.9 ps TT, -6.2 ps FF | R2 | open |
-| core_clk insertion delay | <= 350 ps | 413.0 ps routed (349.4 ps on the placed tree, C3) | R2 | open |
-| core_clk skew | <= 80 ps | 64.3 ps routed | R2 | met |
-| SLVT share of cells | <= 25% | 17.11% (taps and fill excluded) | R2 | met |
-| Idle / solve standard-cell power | <= 14% | 16.23% (TT, final netlist, extracted) | R2 | open |
-| Streaming / solve standard-cell power | <= 50% | 56.40% (same run) | R2 | open |
-| Flops behind clock gates | >= 90% | 95.96% | R2 | met |
-| Static IR drop per rail | <= 3% | 6.38% VDD, 6.29% VSS | R2 | open |
-| Starting utilization | 53% | 52.98% | P3 | met |
-| Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | R2 sign-off, 1357a2d RTL | met |
+| Setup, func and shift, both clocks, SS, TT, FF | >= 0 ps | +5.1 ps (func, SS, extracted); shift SS +718.3 ps | R3 | met |
+| Hold, both modes, SS, TT and FF | >= 0 ps | +6.3 ps SS, +7.7 ps TT, +3.7 ps FF | R3 | met |
+| core_clk insertion delay | <= 350 ps | 376.5 ps routed (best 364.3 ps, F1) | R3 | open |
+| core_clk skew | <= 80 ps | 97.9 ps routed (74.2 ps in F1) | R3 | open |
+| SLVT share of cells | <= 25% | 14.64% (taps and fill excluded) | R3 | met |
+| Idle / solve standard-cell power | <= 14% | 12.64% (TT, final netlist, extracted) | R3 | met |
+| Streaming / solve standard-cell power | <= 50% | 44.22% (same run) | R3 | met |
+| Flops behind clock gates | >= 90% | 96.04% | R3 | met |
+| Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | R3 | met |
+| Starting utilization | 53% | 53.00% | R3 | met |
+| Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | R3 sign-off | met |
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | block specification, section 8.1 | met on RTL |
-| Placed cells | about 50,000 | 48,399 at placement (47,004 before the blend change), 55,230 routed without taps and fill | R1, P3, R2 | NUM_LANES = 8 |
+| Placed cells | about 50,000 | 53,762 routed without taps and fill (47,282 synthesized) | R3 | NUM_LANES = 8 |
 
-Sign-off run on R2 (`make signoff`, SIGNOFF FAIL): lock, size, design,
-bench (12 runs), coverage (99.6% of lines, 99.0% of branches), mutants (30
-of 30, and 19 of 20 in control logic), equiv, gatesim (every run on the
-synthesized and final netlists, four starts each), structure, crossings,
-sdc, constrained, exceptions, placement, macros, grid, routing (no marker),
-antenna (the kit has no rules), power, drc (on 74 of 368 windows, as the
-command samples them), lvs (metal and vias traced to the cells' pins; the
-SRAMs are black boxes), corners, parasitics, clocks and goals pass, apart
-from rows of the previous pending list that no longer failed; slack,
-electrical, ir and rtl stay open. The project's checks on the final
-layout: starting utilization, four-state reset, skew, SLVT share, gated-flop
-share and the scan shift through all 16 chains pass; insertion delay fails;
-the power ratios (16.23% idle and 56.40% streaming, of solve) fail.
+Sign-off run on R3 (`make signoff`, SIGNOFF FAIL on the stale rows only):
+lock, size, design, bench (12 runs), coverage (99.6% of lines, 99.0% of
+branches), mutants (29 of 30, and 19 of 20 in control logic), equiv, rtl
+(every output, register and SRAM input proved equal, 86 multiplier points
+on 64 random runs), gatesim (every run on the synthesized and final
+netlists), structure, crossings, sdc, constrained, exceptions, placement,
+macros, grid, routing (no marker), power (79.93 mW on the workload), ir,
+drc (258 rules, no marker on the windows the command samples), lvs (metal
+and vias traced to the cells' pins; the SRAMs are black boxes), corners,
+parasitics, slack, electrical, clocks and goals pass. The project's checks
+on the final layout: starting utilization, four-state reset, SLVT share,
+gated-flop share, the scan shift through all 16 chains and both power
+ratios pass; insertion delay and skew fail.
 
 ### Open items and known weaknesses
 
-- Setup: the worst paths are in u_blend (table read to offset_new, and
-  offset_new to the word sum), 73 endpoints in all. The blend change of
-  1357a2d moved the previous mean out of that add, but the two-term add is
-  mapped as a ripple of MAJ cells and its operands cross the block from the
-  table SRAMs.
-- Hold: a few endpoints miss by up to 9 ps. The timing ECO on the extracted
-  routes (run E1) repaired hold on its own estimate, but its detailed route
-  stopped with DRT-1231 on an SE pin next to new hold buffers, so it is off
-  (`ECO_ENABLE = 0`) and the routed database is only filled.
-- Clock tree: routed, the drivers below the unit gate of u_pixel_path form
-  long nets whose delay the placement estimate underrates, so insertion is
-  413 ps. Bounded driver spans, with a further driver level where needed, are
-  the next change; it has not been run.
-- Power ratios: idle 16.23% and streaming 56.40% of solve power (limits 14%
-  and 50%). The part of the tree above the unit gates, its pad buffers and
-  the balance and leaf buffers of the ungated registers toggle in every
-  window; at placement, without the tree, the ratios were 5.4% and 34.0%.
-- IR drop: 6.4% at the north-east bank, fed over the five M9 pin straps of
-  each rail; the grid has not been changed since placement.
-- rtl check: it reports registers, five apb_prdata bits and SRAM inputs that
-  differ from the RTL, while the final netlist is equivalent to the
-  synthesized one and passes every bench run at gate level. The check found
-  no partner for 334 RTL registers and 138 netlist registers, which may
-  account for part of it. Not analysed yet.
-- The route stage's detailed-route gate is set to -200 ps for this first
-  pass, so that extracted timing and sign-off could be seen.
-- One mutant survives the default draw (30 of 30 caught, and 19 of 20 in
-  control logic): `u_pixel_path.pixel_valid` stuck at 1 in the load of
-  `hold_last`. By reading the RTL it changes no output, because the tag it
-  loads changes only with a valid beat and is read only after one; the
-  tool's proof did not decide it. Other draws (seeds 2 and 3), run on
-  earlier RTL, left survivors that were not all analysed, among them the
-  test-mode reset bypass, which no bench run exercises.
+- Insertion delay, 376.5 ps (best 364.3 ps in run F1, with buffer pads):
+  without any pad the latest register of the tree, in u_pixel_path below
+  its unit gate, two driver levels and a clone, already arrives at 364.6 ps
+  on the placement estimate (experiment C8), and the pads add to that. Four
+  trees have been tried (stock builder, planned LVT and SLVT trees, bounded
+  driver spans). More driver levels, or a unit gate of its own for the
+  output buffer of u_pixel_path (an RTL change, for this report), are the
+  levers left.
+- Skew, 97.9 ps: the SRAM clock pins arrive 54 to 60 ps ahead of the mean
+  register at an advance of 40 ps, and padded branches overshoot the
+  target. Run R4 cut the advance to 10 ps, but its ECO stopped (next item)
+  before the layout could be measured, so the flow stands at 40 ps.
+- The ECO stage's setup repair can stop the session with RSZ-0074 when a
+  net's global route from the route stage does not reach all its pins (run
+  R4, net8698; six variants of the stage met it). A run that meets it has
+  no ECO. R3 did not meet it.
+- The sign-off command has not been run whole on the current pending list:
+  R3's run failed only on its four stale rows, which are removed.
+- One mutant survives the default draw: `u_pixel_path.pixel_valid` stuck at
+  1 in the load of `hold_last` (19 of 20 in control logic). By reading the
+  RTL it changes no output, because the tag it loads changes only with a
+  valid beat and is read only after one; the tool's proof did not decide
+  it. The other survivor of R3's draw (a constant of the stored table mean's
+  saturation) is now caught by the smallest run (commit 8047372; seen on
+  the command's own mutated netlist, and by `make ci`'s draw).
 - The SRAM macros have one typical Liberty view, so every timing figure that
   involves them is an estimate, and no GDS, so they stay empty cells in the
   stream and black boxes in LVS.
-- The DRC figure covers the 74 windows that the command samples, not the
-  whole die.
-- RTL freeze is not declared: timing does not close yet.
+- The DRC figure covers the windows that the command samples, not the whole
+  die.
+- Power-ratio and IR figures rest on the SRAMs' Liberty power and the
+  limit file's macro power, not on a model of the macros.
 
 ## Using the repository
 
@@ -124,7 +117,7 @@ four-state reset simulation (`xcheck`), insertion delay and skew
 (`check-clock-tree`), and `make targets` (SLVT share, gated-flop share,
 scan shift through every chain, power ratios). It runs every check past a
 failure and fails if any failed; from a clean checkout on 8 threads its
-stages and checks take about 80 minutes by the times of runs R1 and R2. `STAGE=place` runs the target checks on the placed
+stages and checks take about 85 minutes by the times of run R3. `STAGE=place` runs the target checks on the placed
 database.
 
 ## Required tools

@@ -314,6 +314,21 @@ R4 therefore has no final layout, and its skew was not measured. The flow
 went back to R3's tree and ECO (commit 9231865), with the fixed outline,
 which writes R3's floorplan.
 
+10 Run R5 (commit 9231865's flow, at affd55a)
+=============================================
+
+R5 is ``make signoff`` on the flow of commit 9231865: R3's, with the
+outline fixed at R3's figures. Its floorplan was R3's byte for byte (the
+grid and placement stages did not run again), and every stage from the
+clock tree on gave R3's figures: pads, repair on the global routes (+0.1
+ps, hold +12.4 and +5.7 ps), final timing (+5.1 ps; hold +6.3 ps SS, +3.7 ps
+FF), insertion delay 376.5 ps, skew 97.9 ps, power ratios 12.64% and
+44.22%, and the same layout picture. Its sign-off run, with the pending
+list of affd55a, ended with SIGNOFF PASS: 28 checks passed (mutants 30 of
+30 and 19 of 20, survivor 98 alone; rtl 7 of 7; drc, lvs, slack, ir,
+electrical and the rest), 6 not applicable. The verdicts are in
+``runs/excerpts/r5``.
+
 Excerpts of R3's reports (clock tree, power ratios, final timing, the
 verdict of every check, and the paths of least setup and hold slack) are
 in ``runs/excerpts/r3``, and its layout picture is

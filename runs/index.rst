@@ -286,6 +286,18 @@ core area, and the cell count is of placed cells without taps.
      - not counted
      - `closure.rst`_
 
+   * - R5
+     - 9231865 (R3's flow, outline fixed), from the clock tree
+     - detailed route, ECO, fill, final, GDS, whole sign-off: SIGNOFF PASS
+     - +5.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 53,762
+     - `closure.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst

@@ -12,18 +12,18 @@ and OpenROAD Tcl flow driven by make.
 
 ![Routed layout, run R3](runs/images/final_r3.png)
 
-**Status: not signed off.** The RTL is frozen (commit 20244ec; block
-specification, section 14) and the outline is fixed: core 219.240 x 156.600
-um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at 53.00% starting
-utilization. Run R3, `make signoff` from an empty build folder, took the
-block to a routed, filled and streamed layout and ran the sign-off command
-whole (both modes, every corner): every check of the command passed on it,
-timing included, except four rows of the pending list of the time that no
-longer failed and that the command fails until they are removed; those rows
-are gone now, and the command has not been run whole on that list since.
-Two of the project's own checks fail on R3: core_clk insertion delay
-(376.5 ps against 350 ps) and skew (97.9 ps against 80 ps). Both stand in
-`signoff/pending` with their figures.
+**Status: SIGNOFF PASS from the sign-off command; two of the project's own
+targets open.** The RTL is frozen (commit 20244ec; block specification,
+section 14) and the outline is fixed: core 219.240 x 156.600 um, die
+223.560 x 160.920 um (35,975.3 um2), 1.4:1 at 53.00% starting utilization.
+Run R5, `make signoff` on the flow of this branch (commit 9231865, with the
+pending list of affd55a), takes the block to a routed, filled and streamed
+layout and ends with SIGNOFF PASS: every check of the command passes in
+both modes at every corner. Its layout is run R3's, which it reproduces
+figure for figure (R3 ran the same flow before the outline was fixed; its
+sign-off failed only on four stale pending rows). Two of the project's own
+checks fail: core_clk insertion delay (376.5 ps against 350 ps) and skew
+(97.9 ps against 80 ps). Both stand in `signoff/pending` with their figures.
 
 ## Targets
 
@@ -34,23 +34,24 @@ the sign-off timing itself: no separate flat-timing check exists.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, func and shift, both clocks, SS, TT, FF | >= 0 ps | +5.1 ps (func, SS, extracted); shift SS +718.3 ps | R3 | met |
-| Hold, both modes, SS, TT and FF | >= 0 ps | +6.3 ps SS, +7.7 ps TT, +3.7 ps FF | R3 | met |
-| core_clk insertion delay | <= 350 ps | 376.5 ps routed (best 364.3 ps, F1) | R3 | open |
-| core_clk skew | <= 80 ps | 97.9 ps routed (74.2 ps in F1) | R3 | open |
-| SLVT share of cells | <= 25% | 14.64% (taps and fill excluded) | R3 | met |
-| Idle / solve standard-cell power | <= 14% | 12.64% (TT, final netlist, extracted) | R3 | met |
-| Streaming / solve standard-cell power | <= 50% | 44.22% (same run) | R3 | met |
-| Flops behind clock gates | >= 90% | 96.04% | R3 | met |
-| Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | R3 | met |
-| Starting utilization | 53% | 53.00% | R3 | met |
+| Setup, func and shift, both clocks, SS, TT, FF | >= 0 ps | +5.1 ps (func, SS, extracted); shift SS +718.3 ps | R3, R5 | met |
+| Hold, both modes, SS, TT and FF | >= 0 ps | +6.3 ps SS, +7.7 ps TT, +3.7 ps FF | R3, R5 | met |
+| core_clk insertion delay | <= 350 ps | 376.5 ps routed (best 364.3 ps, F1) | R3, R5 | open |
+| core_clk skew | <= 80 ps | 97.9 ps routed (74.2 ps in F1) | R3, R5 | open |
+| SLVT share of cells | <= 25% | 14.64% (taps and fill excluded) | R3, R5 | met |
+| Idle / solve standard-cell power | <= 14% | 12.64% (TT, final netlist, extracted) | R3, R5 | met |
+| Streaming / solve standard-cell power | <= 50% | 44.22% (same run) | R3, R5 | met |
+| Flops behind clock gates | >= 90% | 96.04% | R3, R5 | met |
+| Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | R3, R5 | met |
+| Starting utilization | 53% | 53.00% | R3, R5 | met |
 | Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | R3 sign-off | met |
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | block specification, section 8.1 | met on RTL |
-| Placed cells | about 50,000 | 53,762 routed without taps and fill (47,282 synthesized) | R3 | NUM_LANES = 8 |
+| Placed cells | about 50,000 | 53,762 routed without taps and fill (47,282 synthesized) | R3, R5 | NUM_LANES = 8 |
 
-Sign-off run on R3 (`make signoff`, SIGNOFF FAIL on the stale rows only):
+Sign-off run on R5 (`make signoff`, SIGNOFF PASS; R3's run passed the same
+checks and failed only on four stale pending rows):
 lock, size, design, bench (12 runs), coverage (99.6% of lines, 99.0% of
-branches), mutants (29 of 30, and 19 of 20 in control logic), equiv, rtl
+branches), mutants (30 of 30, and 19 of 20 in control logic), equiv, rtl
 (every output, register and SRAM input proved equal, 86 multiplier points
 on 64 random runs), gatesim (every run on the synthesized and final
 netlists), structure, crossings, sdc, constrained, exceptions, placement,
@@ -80,15 +81,13 @@ ratios pass; insertion delay and skew fail.
   net's global route from the route stage does not reach all its pins (run
   R4, net8698; six variants of the stage met it). A run that meets it has
   no ECO. R3 did not meet it.
-- The sign-off command has not been run whole on the current pending list:
-  R3's run failed only on its four stale rows, which are removed.
 - One mutant survives the default draw: `u_pixel_path.pixel_valid` stuck at
   1 in the load of `hold_last` (19 of 20 in control logic). By reading the
   RTL it changes no output, because the tag it loads changes only with a
   valid beat and is read only after one; the tool's proof did not decide
   it. The other survivor of R3's draw (a constant of the stored table mean's
   saturation) is now caught by the smallest run (commit 8047372; seen on
-  the command's own mutated netlist, and by `make ci`'s draw).
+  the command's own mutated netlist, and caught in R5's draw).
 - The SRAM macros have one typical Liberty view, so every timing figure that
   involves them is an estimate, and no GDS, so they stay empty cells in the
   stream and black boxes in LVS.

@@ -68,3 +68,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_stream_pixels_per_cycle"
 min    = 2.0
+
+# Outline fixed at RTL freeze: 1.4:1 at 53% starting utilization
+# (die 223.560 x 160.920 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 35976

@@ -248,12 +248,25 @@ check-floorplan: $(PLACE_DB)
 signoff-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DB) --out $(BUILD)/flow_early
 
-# Insertion delay and skew at SS on the extracted final layout
+# Insertion delay and skew at SS in functional mode, and the slew of every
+# clock-tree pin at each corner and mode, on the extracted final layout. The
+# kit has one set of extraction rules, so TT reads the SS parasitics. Every
+# session runs past a failure of another.
+CLOCK_TREE_MODES   := func shift
+CLOCK_TREE_CORNERS := ss tt ff
+clock_tree_spef     = $(FINAL_DIR)/$(DESIGN_TOP)_$(if $(filter tt,$(1)),ss,$(1)).spef
+
 check-clock-tree: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
-	CHECK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP)_ss.spef openroad -no_init -no_splash -exit \
-	  -log $(CHECK_DIR)/clock_tree.log scripts/check_clock_tree.tcl > /dev/null \
-	  || { tail -20 $(CHECK_DIR)/clock_tree.log; exit 1; }
+	status=0; \
+	$(foreach mode,$(CLOCK_TREE_MODES),$(foreach corner,$(CLOCK_TREE_CORNERS), \
+	  log=$(CHECK_DIR)/clock_tree_$(mode)_$(corner).log; \
+	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SPEF=$(call clock_tree_spef,$(corner)) \
+	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $$log 2>&1 \
+	    && grep -q "^PASS" $$log || status=1; \
+	  grep -E "^(FIGURE clock_slew|FAIL|PASS)" $$log | sed "s/^/$(mode) $(corner): /"; \
+	  grep -q -E "^(FAIL|PASS)" $$log || { status=1; echo "$(mode) $(corner): no verdict"; tail -5 $$log; };)) \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Function checks

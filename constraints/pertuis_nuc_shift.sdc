@@ -13,6 +13,9 @@ set_clock_uncertainty -setup 30  [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold  8   [get_clocks {core_clk apb_clk}]
 
+# Clock-path transition limit, a tenth of the core_clk period
+set_max_transition 100 -clock_path [get_clocks {core_clk apb_clk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {core_clk apb_clk}]
 }

@@ -253,8 +253,11 @@ functional mode, in which the SI pins keep their hold checks.
 The tree is measured by ``scripts/check_clock_tree.tcl`` on the late arrival
 of the rising edge at every register and SRAM clock pin of core_clk, derates
 included. ``make check-clock-tree`` runs the same measurement on the final
-layout with the extracted SS parasitics. A limit looser than the target is
-refused.
+layout with the extracted parasitics, in both modes at SS, TT and FF, and
+judges insertion delay and skew at SS in functional mode. In shift mode the
+timer passes no clock edge through a gate whose SE is held at 1, so the
+sinks behind gates are counted there and left out of the figures. A limit
+looser than the target is refused.
 
 The figures at SS are given below: C3 and C4 on the clock-tree database with
 placement parasitics, the others on the routed database with its
@@ -280,6 +283,71 @@ the pads can only add to that. The widest unit's gate drives about 130
 clones over most of the east half of the core; more levels of drivers, or a
 unit gate of its own for the output buffer (an RTL change), are the levers
 left.
+
+4.3 Clock slew limit
+--------------------
+
+Both modes limit the transition on every clock path of core_clk and apb_clk
+to 100 ps, a tenth of the 1000 ps core_clk period, where the Liberty views
+allow 320 ps on any input. A slow clock edge costs timing in three ways. Each
+stage that it passes delays its falling output more than its rising one, so
+the duty cycle is distorted, and the distortion adds up along the tree. The
+registers that it reaches take longer from clock to output, and their hold
+requirement grows. A slow edge also spends longer between the switching
+thresholds, so that coupled or supply noise moves its crossing further. At
+0.63 V an edge of 100 ps (10 to 90%) rises by about 5 mV/ps, and a 30 mV bump
+then moves the crossing by about 6 ps.
+
+The SS views (0.63 V, 100 C) give the figures below for the leaf buffer and
+the register of the tree, against the slew at the clock input.
+
+=================================================  ========  ========  ========
+Quantity (SS)                                      20 ps     80 ps     160 ps
+=================================================  ========  ========  ========
+BUFx16f SLVT at 46 fF, rising output delay         32.4 ps   39.8 ps   44.6 ps
+BUFx16f SLVT at 46 fF, falling output delay        32.7 ps   44.6 ps   55.4 ps
+BUFx16f SLVT, falling less rising delay            0.3 ps    4.8 ps    10.8 ps
+BUFx16f LVT at 46 fF, rising output delay          38.4 ps   49.7 ps   58.0 ps
+DFFHQNx1 LVT at 2.88 fF, clock to QN rising        71.4 ps   81.8 ps   89.5 ps
+DFFHQNx1 LVT, hold of a falling D (20 ps slew)     18.0 ps   26.1 ps   32.7 ps
+DFFHQNx1 LVT, setup of a rising D (20 ps slew)     12.2 ps   7.3 ps    5.5 ps
+=================================================  ========  ========  ========
+
+From 20 to 80 ps at the clock pin, the register's clock-to-output delay
+grows by 10 ps and its hold requirement by 8 ps, while its setup
+requirement falls by 5 ps. In these views the sampling window therefore
+moves later rather than widening, and the cost is in hold between registers
+whose clock edges differ in slew. An LVT buffer loses 11.3 ps over the same
+range and an SLVT buffer 7.4 ps. At 160 ps, one stage turns 10.8 ps of the
+period into duty-cycle distortion.
+
+``make check-clock-tree`` reads the limit from the SDC of each mode, and the
+slew (the worse of the rising and falling edge) at every pin of both trees:
+the clock ports, the inputs and outputs of the buffers and pads, both clock
+pins of each gate, and the SRAM and register clock pins. The pins reached
+from the clock ports must be those that the timer places on a clock network,
+or the check fails. An SDC line that limits clock paths in any other form
+than ``set_max_transition LIMIT -clock_path [get_clocks NAMES]`` fails the
+check too. The kit has one set of extraction rules, so the TT session reads
+the SS SPEF. Each session writes ``build/checks/clock_tree_MODE_CORNER.log``.
+
+The final layout of run R5, which was built before the limit, gives the
+figures below. Both modes give the same figures at each corner, since the
+mode changes only the case analysis and the periods.
+
+======  ======  ==========  ==========================  ==============
+Corner  Pins    Worst slew  Where                       Over 100 ps
+======  ======  ==========  ==========================  ==============
+SS      11,547  135.6 ps    ctree_core_clk_pad_54/A     10 pins, fail
+TT      11,547  126.5 ps    ctree_core_clk_pad_54/A     8 pins, fail
+FF      11,547  122.6 ps    ctree_core_clk_pad_54/A     8 pins, fail
+======  ======  ==========  ==========================  ==============
+
+Every pin over the limit is a load of one of two balance buffers
+(ctree_core_clk_balance_155 and _157, BUFx12f SLVT), each with 15 loads
+that stand up to 109 um away. The buffers' own output slew is
+about 60 ps at SS, and the rest is the wire. The worst register clock pin
+is at 66.0 ps and the worst SRAM clock pin at 98.9 ps, both at SS.
 
 5 Power grid
 ============

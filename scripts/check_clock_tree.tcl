@@ -2,9 +2,10 @@
 # check_clock_tree.tcl : clock insertion delay, skew and tree slew
 # -----------------------------------------------------------------------------
 # openroad -exit scripts/check_clock_tree.tcl, with CHECK_DB set or FINAL_DB
-# from make. CHECK_CORNER and CHECK_MODE pick the session, CHECK_SPEF gives
-# extracted parasitics (estimated from placement without it), and
-# CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT in ps can tighten the targets.
+# from make. CHECK_CORNER (ss, tt or ff) and CHECK_MODE pick the session,
+# CHECK_SPEF gives extracted parasitics (estimated from placement without
+# it), and CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT in ps can tighten the
+# targets.
 set design_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $::env(FINAL_DB)}]
 set corner    [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "ss"}]
 set mode      [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
@@ -20,9 +21,11 @@ proc fail {text} {
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-# Insertion and skew are judged at the slow corner, slew at every corner
+# Insertion and skew are judged at the slow corner in functional mode, slew
+# at every corner and mode
 set checked_clock    core_clk
 set target_corner    ss
+set target_mode      func
 set insertion_limit  350.0
 set skew_limit       80.0
 foreach {variable name} {insertion_limit CLOCK_INSERTION_LIMIT skew_limit CLOCK_SKEW_LIMIT} {
@@ -37,8 +40,21 @@ foreach {variable name} {insertion_limit CLOCK_INSERTION_LIMIT skew_limit CLOCK_
 # -----------------------------------------------------------------------------
 # Session
 # -----------------------------------------------------------------------------
-set corner_names [list $corner]
-source flow/corners.tcl
+# The back end has no typical corner. Its session takes the TT twin of each
+# SS view alone, as one unnamed corner.
+if {$corner eq "tt"} {
+  foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES} {
+    set ::env($list) [string map {_SS_ _TT_} $::env($list)]
+  }
+  source flow/platform.tcl
+  set spef_corner {}
+} elseif {$corner in {ss ff}} {
+  set corner_names [list $corner]
+  source flow/corners.tcl
+  set spef_corner [list -corner $corner]
+} else {
+  utl::error FLW 63 "CHECK_CORNER = $corner is none of ss, tt and ff"
+}
 read_db $design_db
 set_platform_wires
 set ::clock_tree_built 1
@@ -48,7 +64,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   if {![file exists $::env(CHECK_SPEF)]} {
     utl::error FLW 61 "$::env(CHECK_SPEF) does not exist"
   }
-  read_spef -corner $corner $::env(CHECK_SPEF)
+  read_spef {*}$spef_corner $::env(CHECK_SPEF)
   set parasitics "extracted ($::env(CHECK_SPEF))"
 } else {
   estimate_parasitics -placement
@@ -112,13 +128,19 @@ if {[llength $sinks] == 0} {
   fail "$checked_clock reaches no register or macro clock pin"
 }
 
+# In shift mode the timer passes no clock edge through a gate whose SE is
+# held at 1, so sinks behind gates are left out there and counted instead.
 set latencies {}
 set macro_latencies {}
+set unclocked 0
 foreach pin $sinks {
   set name    [get_full_name $pin]
   set latency [get_property $pin arrival_max_rise]
-  if {![string is double -strict $latency]} {
-    fail "$name has no arrival ($latency)"
+  if {![string is double -strict $latency] || abs($latency) > 1e9} {
+    if {$mode eq $target_mode} {
+      fail "$name has no arrival ($latency)"
+    }
+    incr unclocked
     continue
   }
   lappend latencies [list $latency $name]
@@ -140,9 +162,10 @@ if {[llength $latencies]} {
 
   puts ""
   puts [format "%-28s %10s  %s" quantity "value" "where"]
-  puts [format "%-28s %10d" "sinks" [llength $latencies]]
+  puts [format "%-28s %10d" "sinks with a clock edge" [llength $latencies]]
   puts [format "%-28s %10d" "of them macros" [llength $macro_latencies]]
   puts [format "%-28s %10d" "clock gates on the tree" $gates]
+  puts [format "%-28s %10d" "sinks without a clock edge" $unclocked]
   puts [format "%-28s %10.1f  %s" "insertion delay, max (ps)" $latest $latest_pin]
   puts [format "%-28s %10.1f" "insertion delay, mean (ps)" $mean]
   puts [format "%-28s %10.1f  %s" "insertion delay, min (ps)" $earliest $earliest_pin]
@@ -151,7 +174,7 @@ if {[llength $latencies]} {
     puts [format "%-28s %10.1f  %s" "macro latency (ps)" {*}$entry]
   }
 
-  if {$corner eq $target_corner} {
+  if {$corner eq $target_corner && $mode eq $target_mode} {
     if {$latest > $insertion_limit} {
       fail [format "insertion delay %.1f ps at %s is over %.1f ps" $latest $latest_pin $insertion_limit]
     }
@@ -162,46 +185,140 @@ if {[llength $latencies]} {
 }
 
 # -----------------------------------------------------------------------------
-# Slew on the clock trees
+# Clock-path slew limits
 # -----------------------------------------------------------------------------
-# Judged only where the constraints limit the slew of clock paths
-set slew_limit ""
+# The limits are read from the SDC text, since the timer answers no query for
+# them. One form is understood (set_max_transition LIMIT -clock_path
+# [get_clocks NAMES]), and any other line that limits clock paths fails.
+set slew_limits [dict create]
 set file [open $sdc]
+set line_number 0
 foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
-    if {![regexp {set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)} $line -> slew_limit]} {
-      fail "$sdc: unparsed line: $line"
+  incr line_number
+  if {[regexp {^\s*#} $line] || ![regexp {set_max_transition.*-clock_path} $line]} {
+    continue
+  }
+  set form {^\s*set_max_transition\s+([0-9]+(?:\.[0-9]+)?)\s+-clock_path\s+\[get_clocks\s+(?:\{([^\}]*)\}|([^\s\[\]]+))\]\s*$}
+  if {![regexp $form $line -> limit clock_list clock_name]} {
+    fail "$sdc line $line_number is not understood: [string trim $line]"
+    continue
+  }
+  foreach clock [concat $clock_list $clock_name] {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+      fail "$sdc line $line_number limits $clock, which is no clock of the design"
+    }
+    if {![dict exists $slew_limits $clock] || $limit < [dict get $slew_limits $clock]} {
+      dict set slew_limits $clock $limit
     }
   }
 }
 close $file
 
+# -----------------------------------------------------------------------------
+# Slew on the clock trees
+# -----------------------------------------------------------------------------
+# Every pin of each tree from its port to the register and SRAM clock pins,
+# by kind of pin, at the worse of the rising and falling edge
+proc pin_kind {pin} {
+  global sink_names
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $sink_names [get_full_name $pin]]} {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      return "SRAM clock pin"
+    }
+    return "register clock pin"
+  }
+  set master [get_property $cell ref_name]
+  switch -glob $master {
+    ICG*    { return "clock gate" }
+    HB*     { return "pad" }
+    BUF*    { return "buffer" }
+    INV*    { return "inverter" }
+    default { return "other cell" }
+  }
+}
+
+set tree_names [dict create]
+set slew_rows  {}
 set worst_slew 0.0
 set worst_pin  ""
 set over       0
-set pin_count  0
-foreach port {core_clk apb_clk} {
-  lassign [clock_network $port] port_sinks port_pins
-  foreach pin $port_pins {
+set over_pins  {}
+foreach clock {core_clk apb_clk} {
+  lassign [clock_network $clock] clock_sinks clock_pins
+  set limit  [expr {[dict exists $slew_limits $clock] ? [dict get $slew_limits $clock] : ""}]
+  set counts [dict create]
+  foreach pin [concat [get_ports $clock] $clock_pins] {
     set name [get_full_name $pin]
     set slew [get_property $pin slew_max]
-    incr pin_count
+    dict set tree_names $name 1
+    if {![string is double -strict $slew]} {
+      fail "$name has no slew ($slew)"
+      continue
+    }
+    set kind [expr {$name eq $clock ? "clock port" : [pin_kind $pin]}]
+    if {![dict exists $counts $kind]} {
+      dict set counts $kind [list 0 0 -1.0 ""]
+    }
+    lassign [dict get $counts $kind] count kind_over kind_worst kind_pin
+    incr count
+    if {$limit ne "" && $slew > $limit} {
+      incr kind_over
+      incr over
+      lappend over_pins [list $slew $name $kind]
+    }
+    if {$slew > $kind_worst} {
+      set kind_worst $slew
+      set kind_pin   $name
+    }
     if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_pin  $name
     }
-    if {$slew_limit ne "" && $slew > $slew_limit} {
-      incr over
-    }
+    dict set counts $kind [list $count $kind_over $kind_worst $kind_pin]
+  }
+  dict for {kind row} $counts {
+    lappend slew_rows [list $clock [expr {$limit eq "" ? "none" : $limit}] $kind {*}$row]
   }
 }
-puts [format "%-28s %10.1f  %s (%d pins)" "clock slew, max (ps)" $worst_slew $worst_pin $pin_count]
 
-if {$slew_limit eq ""} {
+puts ""
+puts [format "%-9s %6s  %-19s %6s %6s %10s  %s" clock limit "pins" count over "worst (ps)" where]
+foreach row $slew_rows {
+  lassign $row clock limit kind count kind_over kind_worst kind_pin
+  puts [format "%-9s %6s  %-19s %6d %6d %10.1f  %s" $clock $limit $kind $count $kind_over $kind_worst $kind_pin]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over_pins] 0 19] {
+  puts [format "over the limit %8.1f ps  %s (%s)" {*}$entry]
+}
+puts ""
+puts [format "FIGURE clock_slew_pins %d" [dict size $tree_names]]
+puts [format "FIGURE clock_slew_max_ps %.1f %s" $worst_slew $worst_pin]
+puts [format "FIGURE clock_slew_over_pins %d" $over]
+
+# The walk must give the pins that the timer places on a clock network
+set timer_pins 0
+set missed     {}
+foreach pin [get_pins -hierarchical *] {
+  if {[llength [get_property $pin clocks]] == 0} continue
+  incr timer_pins
+  if {![dict exists $tree_names [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
+  }
+}
+set ports_in_tree [llength [get_ports {core_clk apb_clk}]]
+if {[llength $missed]} {
+  fail "[llength $missed] pins on a clock network are not on the walked trees, first [lindex $missed 0]"
+}
+if {$timer_pins + $ports_in_tree != [dict size $tree_names]} {
+  fail [format "the walked trees hold %d pins and the clock networks %d pins and %d ports" \
+    [dict size $tree_names] $timer_pins $ports_in_tree]
+}
+
+if {[dict size $slew_limits] == 0} {
   puts "$sdc sets no clock-path slew limit, so the slew is reported only"
 } elseif {$over} {
-  fail [format "%d clock-tree pins over the slew limit of %s ps, worst %.1f ps at %s" \
-    $over $slew_limit $worst_slew $worst_pin]
+  fail [format "%d clock-tree pins over the slew limit, worst %.1f ps at %s" $over $worst_slew $worst_pin]
 }
 
 # -----------------------------------------------------------------------------

@@ -570,8 +570,8 @@ check-scan-shift        every chain shifts its pattern      netlist, chain recor
                         with its recorded length and        cell models
                         inversion
 check-power-ratios      idle at most 14% and streaming at   netlist, database, SPEF
-                        most 50% of solve power             where it exists, func SDC,
-                                                            TT Liberty
+                        most 50% of solve power at SS       where it exists, func SDC,
+                                                            SS and TT Liberty
 ======================  ==================================  ===========================
 
 SLVT cells are those whose master ends in ``_ASAP7_75t_SL``. The share is
@@ -600,8 +600,10 @@ under a wrapper top, which dumps the activity of dut as SAIF. The run is
 repeated with dumps from time 0 to the start and to the end of each window
 that the workload prints (idle, streaming and solve), and the window's
 activity is the difference of the two. OpenROAD then reads the database with
-the TT views, the func SDC and the SPEF, or with parasitics estimated from the
-placement where there is no SPEF yet. Standard-cell power is the design power
+the SS views, the func SDC and the SS SPEF, or with parasitics estimated from
+the placement where there is no SPEF yet, and judges the ratios at SS, the
+corner of the targets. A second session with the TT views reports the TT
+ratios beside them without judging them. Standard-cell power is the design power
 less that of the macros. A window shorter than 2 us, or one that annotates
 fewer than 95% of the pins, gives no sound figure and fails the check.
 

@@ -2,20 +2,38 @@
 # power.tcl : standard-cell power of the workload windows
 # -----------------------------------------------------------------------------
 # openroad -exit scripts/power_ratios/power.tcl, from run.sh, with POWER_DB,
-# POWER_SDC, POWER_DIR (one WINDOW.saif and WINDOW.ns a window) and
-# POWER_SPEF, which is empty where the layout has no extraction yet
+# POWER_SDC, POWER_DIR (one WINDOW.saif and WINDOW.ns a window), POWER_SPEF,
+# which is empty where the layout has no extraction yet, and POWER_CORNER.
+# The ratios are judged at SS, the corner of the targets, and reported at TT.
 set windows        {idle stream solve}
 set min_window_ns  2000.0
 set min_annotated  95.0
 set idle_limit     14.0
 set stream_limit   50.0
+set corner         [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "ss"}]
 
 # -----------------------------------------------------------------------------
-# Design at the typical corner
+# Design at the corner
 # -----------------------------------------------------------------------------
 # The flow's lists name the SS views, and every one has a TT twin
-foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES} {
-  set ::env($list) [string map {_SS_ _TT_} $::env($list)]
+switch $corner {
+  ss {
+    set judged  1
+    set views   "SS, 0.63 V, 100 C"
+    set suffix  ""
+  }
+  tt {
+    set judged  0
+    set views   "TT, 0.7 V, 25 C"
+    set suffix  _tt
+    foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES} {
+      set ::env($list) [string map {_SS_ _TT_} $::env($list)]
+    }
+  }
+  default {
+    puts "FAIL  POWER_CORNER = $corner is neither ss nor tt"
+    exit 1
+  }
 }
 source flow/platform.tcl
 
@@ -29,7 +47,7 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "corner       TT (typical Liberty views)"
+puts "corner       [string toupper $corner] ($views), [expr {$judged ? "judged" : "reported only"}]"
 puts "mode         func"
 puts "parasitics   $parasitics"
 
@@ -82,7 +100,7 @@ foreach window $windows {
   dict set power $window $cells
   puts [format "%-6s window %9.1f to %9.1f ns, %5.1f%% of pins annotated, macros %.3f mW" \
     $window $start_ns $end_ns $share [expr {$macro * 1e3}]]
-  puts [format "FIGURE %s_power_mw %.4f" $window $cells]
+  puts [format "FIGURE %s_power_mw%s %.4f" $window $suffix $cells]
 }
 
 # -----------------------------------------------------------------------------
@@ -92,12 +110,12 @@ if {[dict size $power] == [llength $windows]} {
   set solve  [dict get $power solve]
   set idle   [expr {100.0 * [dict get $power idle] / $solve}]
   set stream [expr {100.0 * [dict get $power stream] / $solve}]
-  puts [format "FIGURE idle_to_solve_pct %.2f" $idle]
-  puts [format "FIGURE stream_to_solve_pct %.2f" $stream]
-  if {$idle > $idle_limit} {
+  puts [format "FIGURE idle_to_solve_pct%s %.2f" $suffix $idle]
+  puts [format "FIGURE stream_to_solve_pct%s %.2f" $suffix $stream]
+  if {$judged && $idle > $idle_limit} {
     fail [format "idle power %.2f%% of solve, limit %.0f%%" $idle $idle_limit]
   }
-  if {$stream > $stream_limit} {
+  if {$judged && $stream > $stream_limit} {
     fail [format "streaming power %.2f%% of solve, limit %.0f%%" $stream $stream_limit]
   }
 } else {
@@ -108,7 +126,11 @@ if {[dict size $power] == [llength $windows]} {
 # Verdict
 # -----------------------------------------------------------------------------
 if {$failures} {
-  puts "FAIL  $failures power checks failed on $::env(POWER_DB)"
+  puts "FAIL  $failures power checks failed at [string toupper $corner] on $::env(POWER_DB)"
   exit 1
 }
-puts "PASS  power ratios on $::env(POWER_DB)"
+if {$judged} {
+  puts "PASS  power ratios at [string toupper $corner] on $::env(POWER_DB)"
+} else {
+  puts "DONE  power ratios at [string toupper $corner] on $::env(POWER_DB), reported only"
+}

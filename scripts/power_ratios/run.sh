@@ -54,7 +54,14 @@ done
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-POWER_DB=$database POWER_DIR=$out POWER_SPEF=$spef POWER_SDC=${SDC_FUNC:-constraints/pertuis_nuc_func.sdc} \
-  openroad -no_init -no_splash -exit scripts/power_ratios/power.tcl > "$out/power.log" 2>&1 \
-  || { grep -E "^(FIGURE|FAIL|Error)" "$out/power.log"; echo "POWER FAIL: see $out/power.log"; exit 1; }
-grep -E "^(corner|mode|parasitics|idle|stream|solve|FIGURE|PASS)" "$out/power.log"
+# Judged at SS and reported at TT, one session a corner
+status=0
+for corner in ss tt; do
+  log="$out/power_$corner.log"
+  POWER_CORNER=$corner POWER_DB=$database POWER_DIR=$out POWER_SPEF=$spef \
+    POWER_SDC=${SDC_FUNC:-constraints/pertuis_nuc_func.sdc} \
+    openroad -no_init -no_splash -exit scripts/power_ratios/power.tcl > "$log" 2>&1 \
+    && grep -q -E "^(PASS|DONE) " "$log" || status=1
+  grep -E "^(corner|mode|parasitics|idle|stream|solve|FIGURE|PASS|DONE|FAIL|Error)" "$log" || true
+done
+(( status == 0 )) || { echo "POWER FAIL: see $out/power_ss.log and $out/power_tt.log"; exit 1; }

@@ -384,6 +384,193 @@ proc ptree::build {clock port macro_pins} {
 }
 
 # -----------------------------------------------------------------------------
+# One clock by regions
+# -----------------------------------------------------------------------------
+# The leaf level (leaf buffers, leaf gate clones and SRAM buffers) is built as
+# above. The leaves are then cut into regions of at most REGION_SPAN, and
+# each unit gets a copy of its gate in every region that holds its leaves,
+# with one driver beside it. A tap buffer at the centre of each region feeds
+# the gates and the balance pairs of the ungated leaves there, and the taps
+# hang below top buffers, each at the end of a line of repeaters from the
+# pin. Below the lines every sink then sits behind the same five stages:
+# top, tap, gate or balance, driver or balance, and leaf. Only a tree whose gates all sit on the port net is
+# built this way.
+proc ptree::build_regional {clock port macro_pins} {
+  variable report
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set leaf_span   [expr {[setting LEAF_SPAN] * $dbu}]
+  set clone_span  [expr {[setting CLONE_SPAN] * $dbu}]
+  set gate_span   [expr {[setting GATE_SPAN] * $dbu}]
+  set region_span [expr {[setting REGION_SPAN] * $dbu}]
+  set top_span    [expr {[setting TOP_SPAN] * $dbu}]
+  set trunk_step  [expr {[setting TRUNK_STEP] * $dbu}]
+
+  # Leaves of each unit gate and of the port net
+  set port_net [[$block findBTerm $port] getNet]
+  set owners   {}
+  set leaves   {}
+  set clones   0
+  set unit_gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && ![is_leaf_gate $inst]} {
+      lappend unit_gates $inst
+    }
+  }
+  foreach source [concat [list $port_net] $unit_gates] {
+    if {$source eq $port_net} {
+      set net $port_net
+      set owner port
+    } else {
+      set net [[$source findITerm GCLK] getNet]
+      set owner [$source getName]
+    }
+    set flops {}
+    set leaf_gates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_gate $inst]} {
+        lappend flops [item $iterm]
+      } elseif {[is_leaf_gate $inst]} {
+        lappend leaf_gates $inst
+      } elseif {$net ne $port_net} {
+        utl::error FLW 83 "[$inst getName] sits below [$source getName]: the regional tree takes one gate level"
+      }
+    }
+    set items {}
+    if {[llength $flops]} {
+      set items [level $flops [setting LEAF_COUNT] $leaf_span [setting LEAF_BUFFER] leaf $clock]
+    }
+    foreach gate $leaf_gates {
+      set gate_items [clone_gate $gate $clone_span]
+      incr clones [expr {[llength $gate_items] - 1}]
+      set items [concat $items $gate_items]
+    }
+    if {$net eq $port_net} {
+      foreach iterm $macro_pins {
+        lappend items [macro_leaf $iterm $clock]
+      }
+    }
+    foreach entry $items {
+      lappend leaves [concat $entry [list $owner]]
+    }
+    dict set owners $owner $source
+    lappend report [format "%-10s %-48s %5d registers, %3d leaf gates, %4d leaves" \
+      $clock [$net getName] [llength $flops] [llength $leaf_gates] [llength $items]]
+  }
+  lappend report [format "%-10s %d leaf gate clones" $clock $clones]
+
+  # Regions, and in each a gate copy and driver for every group of a unit's
+  # leaves, or a balance pair for the ungated ones
+  set taps {}
+  set gate_copies 0
+  set used {}
+  set region 0
+  foreach group [bisect $leaves 1000000 $region_span] {
+    incr region
+    set by_owner {}
+    foreach entry $group {
+      dict lappend by_owner [lindex $entry 3] [lrange $entry 0 2]
+    }
+    set entries {}
+    dict for {owner items} $by_owner {
+      # A gate copy with at most GATE_DIRECT leaves drives them itself
+      foreach part [bisect $items [setting GATE_COUNT] $gate_span] {
+        set direct [expr {[llength $part] <= [setting GATE_DIRECT]}]
+        if {$owner eq "port"} {
+          set inputs [level $part [llength $part] 1e12 [setting BALANCE_BUFFER] balance $clock]
+          if {!$direct} {
+            set inputs [level $inputs 1 0 [setting BALANCE_BUFFER] balance $clock]
+          }
+          set entries [concat $entries $inputs]
+          continue
+        }
+        if {$direct} {
+          set inputs $part
+        } else {
+          set inputs [level $part [llength $part] 1e12 [setting GATE_DRIVER] driver $clock]
+        }
+        set gate [dict get $owners $owner]
+        if {[dict exists $used $owner]} {
+          set name "${owner}_copy_[dict get $used $owner]"
+          set copy [odb::dbInst_create $block [$gate getMaster] $name]
+          set net  [odb::dbNet_create $block "${name}_net"]
+          $net setSigType CLOCK
+          foreach pin {ENA SE} {
+            set from [[$gate findITerm $pin] getNet]
+            if {$from ne "NULL"} {
+              [$copy findITerm $pin] connect $from
+            }
+          }
+          [$copy findITerm GCLK] connect $net
+          $copy setPlacementStatus PLACED
+          dict incr used $owner
+          incr gate_copies
+        } else {
+          set copy $gate
+          set net  [[$gate findITerm GCLK] getNet]
+          dict set used $owner 1
+        }
+        connect $inputs $net
+        move_to_loads $copy $inputs
+        set clock_pin [$copy findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+          $clock_pin disconnect
+        }
+        lappend entries [item $clock_pin]
+      }
+    }
+    set tap [level $entries [llength $entries] 1e12 [setting TAP_BUFFER] tap $clock]
+    lassign [lindex $tap 0] tap_pin tap_x tap_y
+    lappend taps [lindex $tap 0]
+    lappend report [format "%-10s region %2d at (%6.1f, %6.1f) um: %4d leaves, %2d gates and balance pairs, %2d units" \
+      $clock $region [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] \
+      [llength $group] [llength $entries] [dict size $by_owner]]
+  }
+  lappend report [format "%-10s %d regions, %d unit gate copies" $clock $region $gate_copies]
+
+  # Top buffers over groups of taps, each fed by a line of repeaters of its
+  # own from the pin, so that the far regions are not reached through the
+  # centre of the block
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set line 0
+  set heads {}
+  foreach group [bisect $taps [setting LINE_TAPS] $top_span] {
+    incr line
+    if {[setting LINE_TAPS] == 1} {
+      lassign [lindex $group 0] load top_x top_y
+    } else {
+      lassign [lindex [level $group [llength $group] 1e12 [setting TOP_BUFFER] top $clock] 0] load top_x top_y
+    }
+    set length [expr {abs($top_x - $pin_x) + abs($top_y - $pin_y)}]
+    set stages [expr {max(1, int(ceil($length / double($trunk_step))))}]
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+      set fraction [expr {double($stage) / $stages}]
+      set x [expr {$pin_x + ($top_x - $pin_x) * $fraction}]
+      set y [expr {$pin_y + ($top_y - $pin_y) * $fraction}]
+      set inst [buffer [setting TRUNK_BUFFER] trunk $clock $x $y]
+      $load connect [[$inst findITerm Y] getNet]
+      set load [$inst findITerm A]
+    }
+    lappend heads [item $load]
+    lappend report [format "%-10s line %d: %d stages over %.1f um to (%6.1f, %6.1f) um with %d taps" \
+      $clock $line $stages [expr {$length / double($dbu)}] [expr {$top_x / double($dbu)}] \
+      [expr {$top_y / double($dbu)}] [llength $group]]
+  }
+
+  # One root buffer beside the pin drives the heads of the lines, which
+  # would load the port too much
+  set root [level $heads [llength $heads] 1e12 [setting TRUNK_BUFFER] trunk $clock]
+  [lindex $root 0 0] connect $port_net
+  return 1
+}
+
+# -----------------------------------------------------------------------------
 # Padding
 # -----------------------------------------------------------------------------
 # Late arrival of the rising edge at the slow corner, derates included, at

@@ -39,7 +39,12 @@ foreach entry $sram_pins {
     utl::error FLW 51 "[[$iterm getInst] getName] is clocked by [$old_net getName], not by core_clk"
   }
 }
-set depth(core_clk) [ptree::build core_clk core_clk [lmap entry $sram_pins {lindex $entry 0}]]
+set macro_pins [lmap entry $sram_pins {lindex $entry 0}]
+if {$::env(CTS_REGION_SPAN) ne ""} {
+  set depth(core_clk) [ptree::build_regional core_clk core_clk $macro_pins]
+} else {
+  set depth(core_clk) [ptree::build core_clk core_clk $macro_pins]
+}
 set depth(apb_clk)  [ptree::build apb_clk apb_clk {}]
 ptree::test_enable_tree scan_en $::env(CTS_SE_BUFFER) $::env(CTS_SE_COUNT) $::env(CTS_SE_SPAN)
 utl::info FLW 53 "core_clk has $depth(core_clk) upper gate levels, apb_clk $depth(apb_clk)"
@@ -57,12 +62,12 @@ foreach name $::env(CTS_NDR_LAYERS) {
 create_ndr -name CLOCK_2S -spacing $spacing
 set ndr_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^ctree_[a-z_]+_(trunk|top)_[0-9]+_net$} [$net getName]]} {
+  if {[regexp {^ctree_[a-z_]+_(trunk|top|tap)_[0-9]+_net$} [$net getName]]} {
     assign_ndr -ndr CLOCK_2S -net [$net getName]
     incr ndr_nets
   }
 }
-utl::info FLW 54 "$ndr_nets trunk and top nets on CLOCK_2S"
+utl::info FLW 54 "$ndr_nets trunk, top and tap nets on CLOCK_2S"
 
 # Clock gates: the RTL and synthesis give ICGx1 RVT gates, which are slow at
 # SS. Each upper gate drives one buffer now and takes CTS_GATE_CELL; leaf

@@ -160,6 +160,13 @@ CTS_GATE_DIRECT      := 0
 CTS_TRUNK_BUFFER     := BUFx24_ASAP7_75t_SL
 CTS_TRUNK_STEP       := 90
 CTS_TOP_BUFFER       := BUFx24_ASAP7_75t_SL
+# core_clk by regions: a tap buffer and a copy of each unit gate in every
+# region of at most this span (um) of leaves
+CTS_REGION_SPAN      := 80
+CTS_TAP_BUFFER       := BUFx24_ASAP7_75t_SL
+# Taps below the top buffer at the end of each line; at 1 a line ends at its
+# tap
+CTS_LINE_TAPS        := 8
 CTS_TOP_COUNT        := 8
 CTS_TOP_SPAN         := 100
 CTS_BALANCE_BUFFER   := BUFx12f_ASAP7_75t_SL

@@ -275,7 +275,7 @@ check-clock-tree: $(FINAL_DB)
 # project's four-state reset simulation
 SIGNOFF_CORES ?= 8
 
-.PHONY: function xcheck model-check ci
+.PHONY: function xcheck model-check formal ci
 function:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/function
@@ -285,6 +285,11 @@ xcheck:
 
 model-check:
 	python3 model/nuc_model.py selftest
+
+# Proof that surviving mutant 98 changes no output, under the one-pass rule
+# of the control (run record "Mutant 98")
+formal:
+	tests/formal/mutant_98/run.sh
 
 # The README's test command
 ci: function xcheck model-check ci-flow
@@ -296,7 +301,7 @@ ci: function xcheck model-check ci-flow
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan xcheck check-clock-tree targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree targets STAGE=final || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -337,3 +337,4 @@ check-power-ratios: $(TARGET_NETLIST) $(TARGET_DB)
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(SCAN_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(PLACE_DIR) \
 	  $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early
+include flow/handoff.mk

@@ -237,3 +237,24 @@ RCX_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS             := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY      := fakeram.*
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF_CORNERS      := ss tt ff
+LIB_TYPICAL          := $(subst _SS_,_TT_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS) $(LIB_GATES))
+# SPEF of each corner. The kit has one set of extraction rules, so the final
+# stage writes the same parasitics for SS and FF, and TT is timed on them too.
+HANDOFF_SPEF_ss      := ss
+HANDOFF_SPEF_tt      := ss
+HANDOFF_SPEF_ff      := ff
+# The hand-off sessions take their own thread count, because THREADS enters
+# the stamp of every stage and a new value on the command line would run the
+# whole flow again
+HANDOFF_THREADS      := 4
+# Largest difference (ps) between a model's setup, hold or clock-to-output
+# figure and flat timing of the netlist. Both come from the same timer and
+# parasitics, so only the model's linear load tables differ (1.0 ps at SS in
+# run R5). A driver on the clock pin, counted into the model, moves every
+# figure by 8.5 to 10.3 ps at SS.
+VIEW_TOLERANCE       := 2.0

@@ -14,6 +14,18 @@ odb   = "build/$stage/pertuis_nuc.odb"
 gds   = "build/final/pertuis_nuc.gds"
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+# Committed abstract and timing models, equal to those of make handoff
+[[rebuilt]]
+committed = "views/pertuis_nuc.lef"
+built     = "build/handoff/pertuis_nuc.lef"
+
+[[rebuilt]]
+committed = "views/pertuis_nuc_*.lib"
+built     = "build/handoff/pertuis_nuc_*.lib"
+
+# =============================================================================
 # Macros
 # =============================================================================
 [[macro]]

@@ -8,80 +8,314 @@ Pertuis-NUC integration notes
 ==================================
 
 ``pertuis_nuc`` is a flat hard block for the SoC's first full-chip
-floorplan. These notes give what the chip level must provide and what it
-receives. Ports, registers and their behaviour are in the interface
-specification, and the function in the block specification.
+floorplan. These notes give what the chip level receives from the block and
+what it must provide. Ports, registers and their behaviour are in the
+interface specification, and the function in the block specification.
+
+Every layout figure below comes from run R5 of the run table, ``make
+signoff`` on the fixed outline, and is read from its final database, its
+extracted parasitics and its sign-off report. A later run replaces them
+table by table, and each table names the run that it comes from.
 
 1 Outline and pins
 ==================
 
-The outline is fixed at the values below, from the floorplan stage of the
-flow (run P3 of the run table).
+The outline is fixed at the values below (run R5, final database and LEF
+abstract).
 
-==========================  =====================  ==========================
-Item                        Value                  Note
-==========================  =====================  ==========================
-Die                         221.238 x 159.300 um   core plus 2.16 um margin
-Core                        216.918 x 154.980 um   1.4:1, 53% starting
-                                                   utilization
-core_clk pin                north edge, within     beside the regional clock
-                            10 um of the NW        tap
-                            corner
-Stream pins                 east edge, mid-height  next to the fetch and
-                                                   store DMAs
-APB, interrupt, resets,     south edge, 0.2 W to
-scan, apb_clk               0.6 W
-Signal layers               M1 to M7               no signal above M7
-Supply pins                 M9 straps              of the M8 and M9 meshes
-==========================  =====================  ==========================
+==========================  =========================  ======================
+Item                        Value                      Note
+==========================  =========================  ======================
+Die                         223.560 x 160.920 um       35,975.3 um2, LEF SIZE
+Core                        219.240 x 156.600 um       lower left corner at
+                                                       (2.160, 2.160) um
+Core margin                 2.160 um on every side     no cell or row
+Origin                      (0, 0)                     lower left corner of
+                                                       the die
+==========================  =========================  ======================
+
+The pins sit on three edges, as the table below gives them by interface
+(run R5, final database). A position is the centre of the pin along its
+edge, counted from the south-west corner of the die. Pins on the east edge
+are on M4 and pins on the south and north edges on M5. Each is 0.024 um wide
+and 0.084 um deep at the die edge, and is reached from outside it.
+
+==============  =====  ======  =====  =======================================
+Interface       Pins   Edge    Layer  Position range (um)
+==============  =====  ======  =====  =======================================
+s_axis\_*       68     east    M4     49.164 to 111.756
+m_axis\_*       68     east    M4     65.964 to 108.204
+apb_p*          81     south   M5     46.476 to 99.852
+apb_clk         1      south   M5     66.252
+irq_frame_done  1      south   M5     68.172
+core_rst_n,     2      south   M5     56.652 to 58.284
+apb_rst_n
+scan_in,        33     south   M5     46.092 to 133.644
+scan_out,
+scan_en
+test_mode       1      south   M5     58.188
+core_clk        1      north   M5     9.996
+==============  =====  ======  =====  =======================================
+
+The streams use the middle 40% of the core height on the east edge (49.140
+to 111.780 um), next to the fetch and store DMAs. The south pins use 0.2 W
+to 0.6 W of the core width (46.008 to 133.704 um), and core_clk lies within
+10 um of the north-west corner, beside the regional clock tap. The west
+edge carries no pin.
 
 2 Clocks and resets
 ===================
 
 core_clk is the memory-fabric clock at 1.0 GHz and apb_clk the APB clock at
-100 MHz; they are asynchronous. Both must run while either reset is low.
+100 MHz. They are asynchronous. Both must run while either reset is low.
 Each reset is held low for at least 40 ns (4 apb_clk cycles), and either can
 be asserted alone. A core reset closes the stream handshakes on the third
 core_clk edge after core_rst_n falls, and the DMAs see both handshakes change
 only on core_clk edges. After a core reset the block clears its offset
 tables for 256 cycles before STATUS.READY rises.
 
+The chip's clock tree balances to the insertion delay of the block, which is
+given below for the rising edge at each corner. The figures run from the
+clock pin to every register and SRAM clock pin, on the extracted
+parasitics, without derates (run R5, ``make check-views``). The port
+budgets of section 3 count from the sign-off command's mean over the
+registers alone, which is 313.0 ps (SS), 246.0 ps (TT) and 211.0 ps (FF)
+for core_clk and 104.0 ps (SS), 79.4 ps (TT) and 66.8 ps (FF) for apb_clk,
+with the SDC's derates and its driving cell on the clock pin (run R5,
+sign-off report).
+
+==========  ======  ===========  ===========  ===========  ===========
+Clock       Corner  Minimum      Mean         Maximum      Spread
+==========  ======  ===========  ===========  ===========  ===========
+core_clk    SS      255.3 ps     312.8 ps     348.5 ps     93.2 ps
+core_clk    TT      204.5 ps     246.5 ps     270.0 ps     65.5 ps
+core_clk    FF      175.2 ps     211.9 ps     233.1 ps     57.9 ps
+apb_clk     SS      93.7 ps      97.1 ps      100.6 ps     6.9 ps
+apb_clk     TT      73.0 ps      75.0 ps      77.4 ps      4.4 ps
+apb_clk     FF      62.3 ps      63.7 ps      65.4 ps      3.1 ps
+==========  ======  ===========  ===========  ===========  ===========
+
+core_clk reaches 8,869 sinks, ten of them SRAM clock pins, and apb_clk 76.
+With the SDC's 5% derates the latest core_clk register arrives at 376.5 ps
+at SS and the skew is 97.9 ps (run R5), which stand open against the block's
+targets of 350 ps and 80 ps. The SRAM clock pins arrive 54 to 60 ps ahead
+of the mean register (run R3, whose layout R5 reproduces).
+
 3 Timing at the boundary
 ========================
 
-The SDC files ``constraints/pertuis_nuc_func.sdc`` and
-``constraints/pertuis_nuc_shift.sdc`` hold the budgets below, counted from
-the mean clock arrival at the block's registers. Every input is assumed
-driven by BUFx4_ASAP7_75t_R and every output loaded with 4 fF.
+The port budgets count from the mean arrival of the port's clock at the
+block's registers, so the chip sees the same budgets at every corner once
+its tree is balanced to that mean. Every data input is assumed driven by
+BUFx4_ASAP7_75t_R and every output loaded with 4 fF. The budgets of each
+mode are listed below, from ``constraints/pertuis_nuc_func.sdc`` and
+``constraints/pertuis_nuc_shift.sdc``.
 
-===================  =========================  ==========================
-Ports                Budget, functional mode    Clock
-===================  =========================  ==========================
-s_axis_* inputs      0.400 ns                   core_clk
-s_axis_tready        0.400 ns                   core_clk
-m_axis_* outputs     0.450 ns                   core_clk
-m_axis_tready        0.450 ns                   core_clk
-APB, irq_frame_done  5.0 ns                     apb_clk
-scan ports           as the stream ports        core_clk (chain 15:
-                                                apb_clk, 5.0 ns)
-===================  =========================  ==========================
+========================  ==========  ==========  ==========  ========  ====
+Ports                     Clock       Func, max   Shift, max  Min       Dir
+========================  ==========  ==========  ==========  ========  ====
+s_axis_tdata, tvalid,     core_clk    0.400 ns    0.400 ns    0         in
+tlast, tuser
+s_axis_tready             core_clk    0.400 ns    0.400 ns    0         out
+m_axis_tdata, tvalid,     core_clk    0.450 ns    0.450 ns    0         out
+tlast, tuser
+m_axis_tready             core_clk    0.450 ns    0.450 ns    0         in
+scan_in[14:0]             core_clk    0.400 ns    0.400 ns    0         in
+scan_out[14:0]            core_clk    0.450 ns    0.450 ns    0         out
+apb_psel, penable,        apb_clk     5.0 ns      5.0 ns      0         in
+pwrite, paddr, pwdata
+apb_prdata, pready,       apb_clk     5.0 ns      5.0 ns      0         out
+pslverr, irq_frame_done
+scan_in[15]               apb_clk     5.0 ns      5.0 ns      0         in
+scan_out[15]              apb_clk     5.0 ns      5.0 ns      0         out
+core_rst_n, apb_rst_n     none        1.0 ns      5.0 ns      no hold   in
+========================  ==========  ==========  ==========  ========  ====
 
-4 Power
+The functional mode runs core_clk at 1.0 ns and apb_clk at 10 ns, with
+scan_en and test_mode held low. The shift mode runs both clocks at 10 ns
+with scan_en and test_mode high. The resets are bounded as a maximum delay
+from the pin to the first synchronizer stage and carry no hold check.
+Clock uncertainty is 30 ps (core_clk) and 300 ps (apb_clk) for setup and
+8 ps for hold, with 5% derates on cells and nets and 10% on the SRAMs.
+
+The Liberty models of section 6 hold the setup and hold of every input and
+the clock to output of every output at the pins, with the block's clock tree
+inside. They are nominal, without derates, uncertainty or port budgets, so
+the chip applies its own. Each output has a single clock-to-output figure in
+the model, the late one. A hold check at the chip on a path that starts at a
+block output must take the early figure below instead, which is smaller at
+every corner (run R5, ``make check-views``, 4 fF load, flat timing of the
+final netlist without derates).
+
+==================  ===========  ===========  ===========  ==================
+Outputs             SS           TT           FF           Model, SS to FF
+==================  ===========  ===========  ===========  ==================
+s_axis_tready       582.0 ps     437.1 ps     356.1 ps     681.8 to 387.6 ps
+m_axis\_*           412.2 ps     316.5 ps     264.4 ps     434.3 to 276.8 ps
+apb_p*              206.5 ps     149.2 ps     116.9 ps     218.6 to 122.5 ps
+irq_frame_done      198.2 ps     143.5 ps     113.7 ps     208.7 to 118.7 ps
+scan_out            225.3 ps     162.7 ps     127.0 ps     232.0 to 130.3 ps
+==================  ===========  ===========  ===========  ==================
+
+The table gives the smallest early clock to output of each group, and the
+last column the smallest clock to output that the model gives for that
+group. The early figure of s_axis_tready is 99.8 ps below the model's at SS
+and that of m_axis_tvalid 170.0 ps.
+
+4 Supply grid and routing
+=========================
+
+The block draws from one VDD and one VSS. Its supply pins are the M9
+straps of its grid, which run north to south over the full core height, and
+the chip grid connects to them. The straps are listed below
+(``flow/settings.mk``, run R5, LEF abstract).
+
+========================  ===========================================
+Item                      Value
+========================  ===========================================
+Layer and direction       M9, vertical, y 2.151 to 158.769 um (VDD)
+                          and 2.151 to 159.560 um (VSS)
+Width                     1.600 um
+Pitch of a net            21.600 um, 10 straps a net
+VSS strap edges           x 6.760 um, then every 21.600 um to 201.160
+VDD strap edges           x 9.960 um, then every 21.600 um to 204.360
+Spacing VSS to VDD        1.600 um
+M8 mesh below             1.600 um wide at 21.600 um, horizontal,
+                          not pins
+========================  ===========================================
+
+The layers inside the block and what the chip may use over it are listed
+below. The LEF abstract blocks every metal layer from M1 to M9 over x 2.160
+to 223.560 um and the full die height, so the chip routes no signal over
+the block. The 2.16 um margin along the west edge holds no shape and is not
+blocked. The M9 blockage also covers the supply straps, so the chip grid
+must be allowed to connect to pin shapes under a blockage.
+
+==========  ======================================  ==========================
+Layer       Inside the block                        Over the block at the chip
+==========  ======================================  ==========================
+M1          cell pins, rails                        blocked
+M2          rails, signal routing                   blocked
+M3          signal routing                          blocked
+M4          signals, clock, SRAM pins and rails,    blocked
+            east-edge pins
+M5          signals, clock, 5.4 um straps,          blocked
+            south and north pins
+M6          signals, clock, 5.4 um straps           blocked
+M7          signals, clock, 10.8 um straps          blocked
+M8          supply mesh, 21.6 um                    blocked
+M9          supply pins, 21.6 um                    blocked, supply pins
+                                                    under the blockage
+==========  ======================================  ==========================
+
+5 Power
 =======
 
-The block draws from one VDD and one VSS. For IR analysis of the chip
-level, each 256x64 or 64x256 macro counts 4 mW and each 256x128 macro 6 mW,
-46 mW for the ten macros. The standard-cell power measured on the placed
-database from the bench's workload, at TT with estimated wires, was
-0.52 mW idle, 3.31 mW while streaming and 9.73 mW during a solve. These
-are estimates from the placed netlist without the clock tree and are not
-sign-off figures.
+The sign-off power and IR-drop figures are taken on the workload run of the
+testbench (98.2 us) at TT in the functional mode, with the extracted
+parasitics (run R5). The SRAMs have no power view beyond their Liberty, so
+each SRAM instance counts its Liberty power from the workload plus the
+specification's allowance, and both figures are estimates.
 
-5 Hand-off views
+========================================  ===================================
+Item                                      Value
+========================================  ===================================
+Total power, workload                     79.93 mW
+Standard cells                            5.60 mW
+SRAMs by Liberty, ten instances           28.33 mW (2.82 to 2.86 mW each)
+SRAM allowance                            46.0 mW: 4 mW for each of the
+                                          four 256x64 and three 64x256,
+                                          6 mW for each of the three 256x128
+Static IR drop, VDD                       1.80% (12.6 mV) at
+                                          u_stats.u_stat_bank1
+Static IR drop, VSS                       1.46% (10.2 mV) at
+                                          u_stats.u_stat_bank1
+Limit                                     3% per rail
+========================================  ===================================
+
+The drop is taken with ideal supplies at the ten M9 straps of each net, so
+the chip's own drop to the straps adds to it. The power ratios below come
+from the testbench's activity in the idle, streaming and solve windows of
+the workload, on the final netlist and its extracted parasitics at TT, for
+the standard cells only. The gated-flop share counts the flops whose clock
+pin leads back to a clock-gate output in the final database (run R5,
+``make targets``).
+
+=========================================  ==============  ==========  ======
+Figure                                     Value           Target      Run
+=========================================  ==============  ==========  ======
+Idle power (clock running, no frame)       1.530 mW
+Streaming power (solver idle)              5.352 mW
+Solve power                                12.102 mW
+Idle over solve                            12.64%          <= 14%      R5
+Streaming over solve                       44.22%          <= 50%      R5
+Flops behind clock gates                   96.04%          >= 90%      R5
+=========================================  ==============  ==========  ======
+
+6 Hand-off views
 ================
 
-The flow writes the GDS, LEF, the final netlist with its SDC, and SPEF per
-corner under ``build/final/`` once the block is routed. The block is not yet
-routed (see the README), so no hand-off view has been produced. The SRAM
-macros have a single typical Liberty view, and every timing figure that rests
-on them is an estimate.
+``make handoff`` builds the hand-off views from the final database and the
+SPEF of the final stage, and nothing else, into ``build/handoff/``. The
+abstract and the three timing models are also committed under ``views/``,
+and the sign-off command holds them equal to the views just built. The
+files are listed below.
+
+====================================  =============  =========================
+File                                  Target         Content
+====================================  =============  =========================
+pertuis_nuc.gds                       make handoff   stream of the final stage,
+                                                     filler and tap cells in,
+                                                     platform layer map
+pertuis_nuc.lef                       make handoff   abstract: outline, pins,
+(views/)                                             M9 supply pins, blockages
+pertuis_nuc_ss.lib, _tt.lib, _ff.lib  make handoff   timing models, functional
+(views/)                                             mode, one session a corner
+pertuis_nuc.v                         make handoff   netlist without filler and
+                                                     tap cells
+pertuis_nuc_physical.v                make handoff   netlist with filler and
+                                                     tap cells and supply pins
+pertuis_nuc_ss.spef, _ff.spef         make handoff   extracted parasitics
+pertuis_nuc_func.sdc, _shift.sdc      make handoff   mode constraints at the
+                                                     boundary
+check_gds.log, check_lef.log,         make           the views against the
+check_ss.log, _tt.log, _ff.log        check-views    block
+====================================  =============  =========================
+
+The kit has one set of extraction rules, so the SS and FF SPEF files hold
+the same parasitics, and the TT model is written on the SS SPEF, as the
+sign-off command times TT. The boundary SDC of each mode is the mode's SDC
+without the driving cell on the clock pins, since the chip's tree drives
+them. It still reads the sign-off command's clock-arrival helper, which
+counts each budget from the mean register arrival of section 2. Each model
+is written in a session that loads its corner alone, with the outputs
+unloaded ahead of the SPEF. With the SDC's 4 fF in place there, the
+clock-to-output tables counted the load twice (14 ps at SS).
+
+``make check-views`` holds the views to the block. The GDS must hold every
+filler and tap cell of the final DEF. Every pin of the abstract must match
+the database in shape and layer and lie on the edge, layer and band of the
+pin plan of section 1, the supply pins must be on M9 only, and every layer
+from M1 to M9 must be blocked over the core. Each model is timed in a
+wrapper and compared, port group by port group, with flat timing of the
+final netlist and its SPEF at the same corner. Setup, hold and late clock
+to output must agree within 2.0 ps. Setup and hold agree exactly and clock
+to output within 1.0 ps in run R5. A model written with the driving cell on
+its clock pin was off by 8.5 to 10.3 ps on every figure at SS and failed.
+
+7 Estimates
+===========
+
+The following figures rest on models or samples and are estimates.
+
+- The SRAMs have a typical Liberty view only, which serves every corner
+  with a 10% derate. Every path to or from an SRAM, and the SRAM part of
+  the power and IR drop, is an estimate.
+- DRC ran on 79 of the die's 391 windows that the sign-off command draws.
+  No marker was found in them, and the rest of the die was not checked.
+- The SRAMs are black boxes in LVS, traced to their LEF pins, and the GDS
+  holds empty cells in their place, since the kit has no layout for them.
+- Power comes from activity of a run without cell delays, so glitch power
+  is left out.
+- The timing models hold nominal figures of one mode, the functional one,
+  and a single late clock to output.

@@ -141,7 +141,10 @@ Clock uncertainty is 30 ps (core_clk) and 300 ps (apb_clk) for setup and
 The Liberty models of section 6 hold the setup and hold of every input and
 the clock to output of every output at the pins, with the block's clock tree
 inside. They are nominal, without derates, uncertainty or port budgets, so
-the chip applies its own. Each output has a single clock-to-output figure in
+the chip applies its own. The input figures include the slew and the delay
+of the BUFx4_ASAP7_75t_R that the SDC assumes on each data input (2.4 ps at
+SS on s_axis_tdata[18]), which a chip timer that adds its own driver counts
+twice. Each output has a single clock-to-output figure in
 the model, the late one. A hold check at the chip on a path that starts at a
 block output must take the early figure below instead, which is smaller at
 every corner (run R5, ``make check-views``, 4 fF load, flat timing of the

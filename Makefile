@@ -301,7 +301,7 @@ ci: function xcheck model-check ci-flow
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree check-views targets STAGE=final || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

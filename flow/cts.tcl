@@ -96,6 +96,7 @@ for {set round 0} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
   detailed_placement
 }
 ptree::write_report $out_dir/clock_tree.rpt
+write_db $out_dir/tree.odb
 
 # Scan chains in order of clock arrival, with their record
 source flow/restitch.tcl

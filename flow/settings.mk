@@ -144,10 +144,10 @@ IMAGE_RESOLUTION     := 0.25
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-CTS_GATE_CELL        := ICGx4_ASAP7_75t_SL
+CTS_GATE_CELL        := ICGx5_ASAP7_75t_SL
 # A gate drives at most this many loads within this span (um), else a level
 # of driver buffers
-CTS_GATE_COUNT       := 20
+CTS_GATE_COUNT       := 6
 CTS_GATE_SPAN        := 80
 CTS_DRIVER_BUFFER    := BUFx16f_ASAP7_75t_SL
 # A gate whose loads are all registers is cloned, one copy for each group
@@ -155,18 +155,18 @@ CTS_CLONE_COUNT      := 24
 CTS_CLONE_SPAN       := 36
 CTS_CLONE_CELL       := ICGx5_ASAP7_75t_SL
 CTS_GATE_DRIVER      := BUFx24_ASAP7_75t_SL
-CTS_GATE_DIRECT      := 0
+CTS_GATE_DIRECT      := 6
 # Buffers of the planned tree, from the root beside the pin to the leaves
 CTS_TRUNK_BUFFER     := BUFx24_ASAP7_75t_SL
 CTS_TRUNK_STEP       := 90
 CTS_TOP_BUFFER       := BUFx24_ASAP7_75t_SL
 # core_clk by regions: a tap buffer and a copy of each unit gate in every
 # region of at most this span (um) of leaves
-CTS_REGION_SPAN      := 80
+CTS_REGION_SPAN      := 100
 CTS_TAP_BUFFER       := BUFx24_ASAP7_75t_SL
 # Taps below the top buffer at the end of each line; at 1 a line ends at its
 # tap
-CTS_LINE_TAPS        := 8
+CTS_LINE_TAPS        := 1
 CTS_TOP_COUNT        := 8
 CTS_TOP_SPAN         := 100
 CTS_BALANCE_BUFFER   := BUFx12f_ASAP7_75t_SL
@@ -174,7 +174,7 @@ CTS_BALANCE_SPAN     := 300
 CTS_LEAF_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_LEAF_COUNT       := 32
 CTS_LEAF_SPAN        := 40
-CTS_MACRO_BUFFER     := BUFx6f_ASAP7_75t_SL
+CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_SL
 CTS_MACRO_OFFSET     := 7
 # Pads even out the leaves at SS; the SRAMs are clocked ahead by the
 # advance. Both pad cells are delay cells: in run R2 the 1,170 BUFx4f pads
@@ -192,7 +192,7 @@ CTS_PAD_ROUNDS       := 3
 # Run R4 took the advance to 10 ps for skew (R3's SRAM pins arrived 54 to
 # 60 ps ahead of the mean register) but its ECO stopped with RSZ-0074; the
 # flow stands at R3's 40 ps
-CTS_MACRO_ADVANCE    := 40
+CTS_MACRO_ADVANCE    := 20
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
 # Buffer tree of the gates' test enable, rebuilt once the gates are cloned

@@ -185,6 +185,58 @@ if {[llength $latencies]} {
 }
 
 # -----------------------------------------------------------------------------
+# Branches
+# -----------------------------------------------------------------------------
+# One row for each region tap of core_clk: its distance from the clock pin,
+# the arrival at its input and the sinks below it. Reported, not judged.
+proc sinks_below {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set found {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load   [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+    } else {
+      set found [concat $found [sinks_below $load]]
+    }
+  }
+  return $found
+}
+
+if {$mode eq $target_mode} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pin_box [[$block findBTerm $checked_clock] getBBox]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match "ctree_${checked_clock}_tap_*" [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  puts ""
+  puts [format "%-28s %8s %8s %6s %8s %8s %8s" "region tap" "pin (um)" "tap (ps)" sinks "min" "mean" "max"]
+  foreach tap [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps] {
+    set box [$tap getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($dbu)}]
+    set arrivals {}
+    foreach name [sinks_below $tap] {
+      lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+    }
+    if {![llength $arrivals]} continue
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach value $arrivals {
+      set sum [expr {$sum + $value}]
+    }
+    puts [format "%-28s %8.1f %8.1f %6d %8.1f %8.1f %8.1f" [$tap getName] $distance \
+      [get_property [get_pins [$tap getName]/A] arrival_max_rise] [llength $arrivals] \
+      [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Clock-path slew limits
 # -----------------------------------------------------------------------------
 # The limits are read from the SDC text, since the timer answers no query for

@@ -34,19 +34,75 @@ if {!$::env(ECO_ENABLE)} {
   exit
 }
 
+# Every driver with loads must have extracted parasitics. A driver without
+# loads (the spare SRAM outputs) is the only one the annotation report may
+# list, and a report that does not parse stops the stage.
+proc check_annotation {tag} {
+  global block
+  set spare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] != 1} continue
+    foreach iterm [$net getITerms] {
+      dict set spare [string map {\\ {}} [$iterm getName]] 1
+    }
+    foreach bterm [$net getBTerms] {
+      dict set spare [string map {\\ {}} [$bterm getName]] 1
+    }
+  }
+
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+
+  set headers 0
+  set counted 0
+  set listed  {}
+  set missing {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr headers
+      incr counted $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      set pin [string map {\\ {}} $pin]
+      lappend listed $pin
+      if {![dict exists $spare $pin]} {
+        lappend missing $pin
+      }
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 108 "$tag parasitics: unexpected line in the annotation report: $line"
+    }
+  }
+  if {$headers != 2 || $counted != [llength $listed]} {
+    utl::error FLW 109 "$tag parasitics: the annotation report lists [llength $listed]\
+      drivers for a count of $counted in $headers totals"
+  }
+  if {[llength $missing]} {
+    utl::error FLW 106 "$tag parasitics: [llength $missing] drivers with loads are not\
+      extracted, among them [lrange $missing 0 4]"
+  }
+  utl::info FLW 110 "$tag parasitics: all drivers with loads extracted,\
+    [llength $listed] spare outputs without"
+}
+
 # Parasitics come from a session of their own (flow/extract.tcl), since
 # extraction drops the router's patches from the database in memory
-proc extract {db tag} {
+proc extract {db tag {segments {}}} {
   global corner_names
   set spef $::env(ECO_DIR)/${tag}.spef
-  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+  set inputs [list EXTRACT_DB=$db EXTRACT_SPEF=$spef]
+  if {$segments ne ""} {
+    lappend inputs EXTRACT_SEGMENTS=$segments
+  }
+  exec env {*}$inputs openroad -no_init -no_splash -exit \
     -log $::env(ECO_DIR)/extract_${tag}.log flow/extract.tcl > /dev/null 2>@ stderr
   foreach corner $corner_names {
     read_spef -corner $corner $spef
   }
+  check_annotation $tag
 }
 
-extract $::env(ROUTE_DIR)/$::env(DESIGN_TOP).odb routed
+set segments $out_dir/routed.segments
+extract $::env(ROUTE_DIR)/$::env(DESIGN_TOP).odb routed $segments
 utl::redirectFileBegin $out_dir/timing_before.rpt
 report_corners "Routed timing before the ECO, functional mode, extracted parasitics"
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1
@@ -59,10 +115,50 @@ utl::redirectFileEnd
 # Existing cells are locked, so only new and resized cells move
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+
+# Instance pins of each net, for the guides kept below
+proc terms {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+set terms_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms_before [$net getName] [terms $net]
+  }
 }
 
 remove_fillers
+
+# The resizer builds the tree of a net that it changes on the net's global
+# route, and a routed database leaves the global router without routes.
+# Setup repair stopped with RSZ-0074 for that reason (net8698, whose tree
+# reached 1 of its 22 loads, run R4). The routes of the extraction session
+# are read in, and read_segments stops on a broken route or on a pin that a
+# route misses (GRT-0262, GRT-0263).
+grt::read_segments $segments
+set routes [open $segments]
+set routed {}
+foreach line [split [read $routes] "\n"] {
+  if {$line ni {"" ( )} && [string first " " $line] < 0} {
+    dict set routed $line 1
+  }
+}
+close $routes
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && ![dict exists $routed [$net getName]]} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 105 "[llength $unrouted] nets have no global route for the repair,\
+    among them [lrange $unrouted 0 4]"
+}
+utl::info FLW 111 "[dict size $routed] nets with global routes for the repair"
+
 global_route -start_incremental
 
 # Nets that the router left with violations lose their wires, and their
@@ -88,9 +184,14 @@ foreach name [dict keys $drc_nets] {
 }
 utl::info FLW 104 "[dict size $drc_nets] nets with routing violations routed again"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
-repair_timing -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
+# A repair that stops ends the stage without a database, and the run with it
+proc repair {args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    utl::error FLW 107 "repair_timing $args stopped ($message): the ECO writes no database"
+  }
+}
+repair -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
+repair -setup -skip_last_gasp -max_passes $::env(ECO_REPAIR_PASSES) \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 
 set changed {}
@@ -170,7 +271,60 @@ proc destroy_wires {nets} {
 destroy_wires [dict values $dirty]
 utl::info FLW 101 "[dict size $dirty] nets routed again, of [llength $changed] changed cells and $neighbours cells beside them"
 
+# The incremental route writes the global routes of the repair as the
+# guides of every net, and the detailed router then routed the nets beside
+# the changed cells along other paths (run E4, -0.9 ps where R5 had +5.1 ps
+# with the same cells). A net whose pins stayed where they were therefore
+# gets its former guides back, in their former order. Its pins stayed when it joins the same
+# instance pins as before the repair, and each of those instances kept its
+# place and its cell or changed only its threshold voltage.
+proc same_pins {net} {
+  global before terms_before
+  set name [$net getName]
+  if {![dict exists $terms_before $name] || [terms $net] ne [dict get $terms_before $name]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [dict get $before [$inst getName]] master status location
+    set footprints [lmap cell [list $master [[$inst getMaster] getName]] {
+      regsub {_ASAP7_75t_(R|L|SL)$} $cell {}
+    }]
+    if {[lindex $footprints 0] ne [lindex $footprints 1] || [$inst getLocation] ne $location} {
+      return 0
+    }
+  }
+  return 1
+}
+set kept {}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[dict exists $dirty [$net getName]] && ![same_pins $net]} {
+    incr moved
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  lappend kept $net $guides
+}
+
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Each new guide goes to the head of the net's list, and the detailed
+# router's result depends on the order
+foreach {net guides} $kept {
+  $net clearGuides
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer box congested term
+    [odb::dbGuide_create $net $layer $via_layer $box $congested] setIsConnectedToTerm $term
+  }
+}
+utl::info FLW 112 "$moved nets with new or moved pins routed on new guides"
+
 detailed_route -output_drc $out_dir/drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 

@@ -148,24 +148,35 @@ each, against a minimum of two tracks.
 4 Clocking
 ==========
 
-core_clk enters at the north-west corner. The plan is a trunk on M6 and M7, at
-double width and double spacing, to the centre of the core, and an H-tree from
-there to the unit clock gates. Each unit gate is a ``nuc_clock_gate`` wrapper,
-and synthesis adds gates for registers with a common enable below them, so no
-path has more than two gates. apb_clk has its own small tree in the south.
+core_clk enters at the north-west corner, 9.2 um from the west edge of the
+core. Each unit gate is a ``nuc_clock_gate`` wrapper, and synthesis adds
+gates for registers with a common enable below them, so no path has more
+than two gates. apb_clk has its own small tree in the south.
 
-The insertion budget at the SS corner is given below.
+The far regions decide the insertion delay. The logic of the pixel path and
+the statistics stands along the east edge, up to 285 um from the clock pin
+along the routing grid, while the west regions of the solver lanes lie 80 to
+130 um away. A BUFx24 SLVT repeater driving 90 um of M5 takes 37 to 46 ps at
+SS with the wire, about 0.5 ps/um, and a stage that only fans out takes 35
+to 45 ps. The budget of the farthest branch at SS is given below; every
+nearer branch is padded up to it.
 
-=================  ==========
-Part               Budget
-=================  ==========
-Trunk              110 ps
-H-tree             80 ps
-Two gate levels    70 ps
-Leaf               60 ps
-Total              320 ps
-Limit              350 ps
-=================  ==========
+=============================================  ==========
+Part of the farthest branch                    Budget
+=============================================  ==========
+Clock port and root buffer beside the pin      40 ps
+Line of repeaters, 285 um at 0.5 ps/um         145 ps
+Region tap                                     40 ps
+Unit gate copy, at most six leaves             40 ps
+Leaf gate or leaf buffer to its flops          45 ps
+Total                                          310 ps
+Placement to routed database (run R5: 26 ps)   25 ps
+Limit                                          350 ps
+=============================================  ==========
+
+The skew budget is 80 ps: the spread of the padded leaves (one fine pad,
+30 ps, in the worst case), the SRAM advance of 20 ps and the drift of about
+25 ps from the placement estimate to the extracted routes.
 
 Up to placement the clocks are ideal. Clock nets are estimated with the RC of
 M5 (19 ohm/um), one of the layers of the tree, instead of the platform's
@@ -180,66 +191,72 @@ the scan stage, as is that of every wrapper gate.
 
 ``flow/cts.tcl`` takes the ten SRAM clock pins off their net and builds both
 trees with ``flow/clock_tree.tcl``, which does not use the stock tree
-builder. Every register sits below the same sequence of stages:
+builder. core_clk is built by regions, and every register sits below the
+same sequence of stages:
 
 =====================  ==================================================
 Stage                  Cells and grouping
 =====================  ==================================================
-Root and trunk         BUFx24 SLVT beside the pin, then repeaters every
-                       90 um on the line to the top root
-Top                    one root at the end of the trunk, and one level of
-                       BUFx24 SLVT groups (at most 8 loads within 100 um)
-                       in front of the unit gates
-Unit gate              ICGx4 SLVT, driving one BUFx24 SLVT beside it, and
-                       that buffer levels of BUFx16f SLVT drivers of at
-                       most 20 loads
+Root                   BUFx24 SLVT beside the pin, driving the head of
+                       every line
+Line                   BUFx24 SLVT repeaters every 90 um at most on the
+                       straight line from the pin to one region tap
+Region tap             BUFx24 SLVT at the centre of a region of leaves of
+                       at most 100 um (half perimeter)
+Unit gate copy         ICGx5 SLVT, one copy of the unit's gate for each
+                       group of at most six of its leaves in the region,
+                       on the gate's enable and test enable, driving the
+                       leaves itself
 Leaf gate              each fine-grained gate cloned, one ICGx5 SLVT for
-                       each group of at most 24 of its flops within 36 um,
-                       all on the gate's enable and test enable
+                       each group of at most 24 of its flops within 36 um
 Leaf buffer            BUFx16f SLVT for flops behind a unit gate only, and
                        for ungated flops (at most 32 within 40 um)
 =====================  ==================================================
 
-A register behind fewer gates than the deepest gets balance buffers (BUFx12f
-SLVT) in place of the unit gate and its drivers, so the levels match by
-construction. The groups are formed by cutting the placed sinks across their
-longer side until each group is within its count and span, and each buffer
-or clone is placed at the centre of its group. Each SRAM clock pin gets a
-BUFx6f leaf buffer of its own, 7 um outside its pin edge, below the balance
-levels of the ungated flops. The trunk and top nets take a non-default rule
-of double spacing on M4 to M7. The plan's double width is not used: the
-kit's deck refuses a width that is an even multiple of the minimum (M4.W.3,
-M5.W.3), and the router left Rect Only markers on M5 at its vias (run R1).
-OpenROAD has no per-net layer range, so these nets are routed on the clock
-layers M4 to M7 rather than on M6 and M7 alone as planned.
+The leaves of the ungated flops and the SRAMs take one BUFx12f SLVT balance
+buffer in place of the unit gate copy. Each SRAM clock pin gets a BUFx12f
+SLVT leaf buffer of its own, 7 um outside its pin edge. Groups are formed by
+cutting the placed sinks across their longer side until each group is within
+its count and span, and each buffer, clone or gate copy is placed at the
+centre of its group. The line and tap nets take a non-default rule of double
+spacing on M4 to M7. Double width is not used: the kit's deck refuses a width
+that is an even multiple of the minimum (M4.W.3, M5.W.3), and the router left
+Rect Only markers on M5 at its vias (run R1). OpenROAD has no per-net layer
+range, so these nets are routed on the clock layers M4 to M7.
+
+Lines from the pin replace the trunk to the centre and the H-tree of the
+earlier runs, in which the far east regions were reached through the centre
+and two top levels (R3's latest unpadded register, in u_pixel_path, arrived
+at 364.6 ps on the placement estimate). Copies of the unit gates in each
+region replace the levels of drivers below one gate per unit, which spread
+the widest unit's 130 clones over most of the east half of the core. The
+experiments that led to this tree are recorded in the run record *Clock
+tree by regions*.
 
 The tree is then evened out at SS with placement parasitics. The target of
 a round is the latest register whose clock path has no pad. Going down from
 the root, a stage whose whole subtree arrives more than 15 ps ahead of the
 target gets pads ahead of its input, so that a subtree is padded once above
 its gate rather than at each leaf: delay cells HB4xp67 SLVT (counted at
-66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, never more
-than the gap, and at least one. A pad chain whose subtree arrives more than
-7.5 ps after the target loses pads from its top. The SRAM pins aim 40 ps
-ahead of the target, which keeps their 50 ps hold requirement within reach
-of the data launched by the registers, and puts the read paths 40 ps
-earlier. In run R3 they arrived 54 to 60 ps ahead of the mean register,
-which put skew at 97.9 ps; run R4 cut the advance to 10 ps (their inputs had
-at least 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at
-SS), but its ECO stopped before the layout could be measured, so the flow
-stands at 40 ps. Three rounds are run, each legalized, and a fourth that only takes
-pads off. The route stage runs one more round on the global routes, before
-its repair. The pads are delay cells because BUFx4f pads took 0.73 of the
-2.12 mW of idle power in run R2, and a target fixed at the latest unpadded
-register because a target at the latest register let each round's
-overshoot raise the next (run F2: 365.8 to 435.6 ps); both are recorded in
-the run record *Runs S1 to R3*, section 5.
+66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, rounded to
+the nearest whole pad. A pad chain whose subtree arrives more than 7.5 ps
+after the target loses pads from its top while that brings it nearer the
+target. The SRAM pins aim 20 ps ahead of the target, which keeps their 50 ps
+hold requirement within reach of the data launched by the registers. Three
+rounds are run, each legalized, and a fourth that only takes pads off. The
+route stage runs one more round on the global routes, before its repair.
+The pads are delay cells because BUFx4f pads took 0.73 of the 2.12 mW of
+idle power in run R2, and a target fixed at the latest unpadded register
+because a target at the latest register let each round's overshoot raise
+the next (run F2: 365.8 to 435.6 ps); both are recorded in the run record
+*Runs S1 to R3*, section 5. The tree before repair is kept as
+``build/cts/tree.odb``.
 
-The clones share their gate's test-enable net, which the placement buffered
-for far fewer pins, so every gate's SE pin gets a buffer tree of its own
-(BUFx4f RVT, 16 pins within 40 um, then groups of four up to one root) from
-the scan_en port. Cloning leaves the function of every flop's clock enable
-unchanged; the equivalence check proves clock gates as enables.
+The clones and gate copies share their gate's test-enable net, which the
+placement buffered for far fewer pins, so every gate's SE pin gets a buffer
+tree of its own (BUFx4f RVT, 16 pins within 40 um, then groups of four up to
+one root) from the scan_en port. Cloning leaves the function of every flop's
+clock enable unchanged; the equivalence check proves clock gates as enables.
 
 The scan chains are then reordered (section 6), the constraints are read
 again with ``::clock_tree_built`` set, so that the clocks are propagated and

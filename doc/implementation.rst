@@ -657,15 +657,20 @@ new hold buffers; with the neighbours' nets, runs F2 and R3 routed their
 changes in 10 minutes with no marker. The stage no longer pads the tree:
 pads on the extracted wires raised E1's latest register from 413 to 462 ps.
 
-The stage has a known weakness: in run R4 its setup repair stopped the
-session with RSZ-0074, since the resizer builds a changed net's tree from
-the route stage's global routes and those of one net (net8698, a placement
-buffer's 22 pins) reached only one pin. Closing and reopening the
-incremental route, running without it, repairing without buffering, a Tcl
-catch and making the net dont_touch did not avoid it (run record *Runs S1
-to R3*, section 9). A run that meets it has no ECO; giving the repair
-global routes made afresh in the session (a full global route ahead of it)
-is the next thing to try.
+The resizer builds the tree of a net that it changes on that net's global
+route, and a routed database read into a new session leaves the global
+router with no routes at all. In run R4 setup repair therefore stopped with
+RSZ-0074 on the first net that it tried to buffer (net8698, whose one load in
+the driver's gcell was the only one reached). The extraction session now
+also drops the signal wires in memory, routes the block globally and writes
+the segments, and the ECO reads them before its incremental route. Nets
+whose pins did not move get their former guides back in their former order,
+since fresh guides for the rerouted neighbours cost up to 15.8 ps of setup.
+The stage stops, with no database, when a net with loads has no global
+route, when a driver with loads has no extracted parasitics, or when a
+repair stops. Run E6 repeated R4's case with the fix and closed at +2.2 ps
+of setup, and run E5 repeated R5's ECO to the same timing report byte for
+byte (run record *Runs E2 to E6: global routes for the timing ECO*).
 
 ``flow/final.tcl`` writes the database and the DEF before extraction, which
 drops the router's patches. The hand-off views in ``build/final/`` are listed

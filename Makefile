@@ -173,7 +173,7 @@ $(ROUTE_DB): $(STAMP_DIR)/route.md5
 # Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 ECO_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE RCX_RULES \
-                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES CTS_HOLD_BUFFERS \
+                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES ECO_ROUTE_ATTEMPTS CTS_HOLD_BUFFERS \
                 ROUTE_DISPLACEMENT ROUTE_GLOBAL_PASSES ROUTE_END_ITERATION \
                 $(sort $(filter CTS_PAD_%,$(.VARIABLES)))
 $(eval $(call stamp,eco,$(ROUTE_DB) $(SDC_FUNC) flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/corners.tcl flow/platform.tcl,$(ECO_SETTINGS)))
@@ -230,7 +230,7 @@ handoff:   $(FINAL_GDS)
 # -----------------------------------------------------------------------------
 # Constraints, legality and supplies, then the floorplan and scan targets, then
 # sign-off's early run on the placed database
-.PHONY: ci-flow check-design check-floorplan signoff-early check-clock-tree
+.PHONY: ci-flow check-design check-floorplan signoff-early check-clock-tree clock-tree-map
 ci-flow: check-design check-floorplan signoff-early
 
 check-design: $(PLACE_DB)
@@ -268,6 +268,12 @@ check-clock-tree: $(FINAL_DB)
 	  grep -q -E "^(FAIL|PASS)" $$log || { status=1; echo "$(mode) $(corner): no verdict"; tail -5 $$log; };)) \
 	exit $$status
 
+# Picture of the core_clk tree over the floorplan, by level
+clock-tree-map: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	openroad -python -no_init -no_splash -exit scripts/clock_tree_map.py $(FINAL_DB) \
+	  $(CHECK_DIR)/clock_tree_map.png
+
 # -----------------------------------------------------------------------------
 # Function checks
 # -----------------------------------------------------------------------------
@@ -302,7 +308,7 @@ ci: function xcheck model-check ci-flow
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree check-views targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree clock-tree-map check-views targets STAGE=final || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -206,7 +206,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 100 "[llength $changed] cells added or resized by the ECO"
 
+# A new cell abutting a register left the register's SE pin without an
+# access point (DRT-1231, run C1), so new and resized cells keep a free site
+# on each side
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -325,8 +334,61 @@ foreach {net guides} $kept {
 }
 utl::info FLW 112 "$moved nets with new or moved pins routed on new guides"
 
-detailed_route -output_drc $out_dir/drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+# A pin left without an access point beside the new cells stops the router
+# with DRT-1231 (run C1, the SE pin of an untouched register). The nets of
+# that cell and of the cells around it then lose their wires too, and the
+# route is run again, at most ECO_ROUTE_ATTEMPTS times in all.
+proc cells_near {inst reach} {
+  global block
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set found {}
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isCore]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    lappend found $other
+  }
+  return $found
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  # The error carries only its number, so the router's messages are caught
+  # and passed on to the log
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt \
+                       -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach line [split $output "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> pin_inst]} {
+      dict set pins $pin_inst 1
+    }
+  }
+  if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![dict size $pins]} {
+    utl::error FLW 113 "detailed route of the ECO stopped ($message)"
+  }
+  set dirty {}
+  foreach pin_inst [dict keys $pins] {
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+      utl::error FLW 114 "detailed route of the ECO stopped on $pin_inst, which is not in the design"
+    }
+    foreach near [cells_near $inst [expr {3 * $reach}]] {
+      mark_nets $near 0
+    }
+  }
+  destroy_wires [dict values $dirty]
+  utl::warn FLW 115 "attempt $attempt: [dict keys $pins] without access point,\
+    [dict size $dirty] nets around them routed again"
+}
 
 fill
 

@@ -190,7 +190,8 @@ CTS_PAD_COARSE_DELAY := 66
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
 # The SRAMs aim 20 ps ahead of the registers: at R3's 40 ps they set the
-# skew (97.9 ps), and below 20 ps their inputs need more hold buffers
+# skew (97.9 ps), and a smaller advance leaves more of their 50 ps of hold
+# to buffers on their inputs
 CTS_MACRO_ADVANCE    := 20
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
@@ -235,6 +236,7 @@ ECO_NEIGHBOUR        := 1.0
 ECO_HOLD_MARGIN      := 5
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
+ECO_ROUTE_ATTEMPTS   := 3
 
 # -----------------------------------------------------------------------------
 # Final views

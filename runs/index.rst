@@ -298,7 +298,69 @@ core area, and the cell count is of placed cells without taps.
      - 53,762
      - `closure.rst`_
 
+   * - T3
+     - 3c0ee8a (tree by regions, lines to groups of taps), from placement
+     - detailed route; ECO stopped with RSZ-0074 (net8698, as in R4)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `clock-tree-regions.rst`_
+
+   * - T11
+     - f5094ad (lines to every region tap, gate copies), from placement
+     - detailed route, extracted before the ECO: insertion 324.8 ps, skew 69.4 ps
+     - +0.3 (global routes)
+     - 0
+     - not judged
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `clock-tree-regions.rst`_
+
+   * - E2
+     - R4's flow at 8 threads, from the clock tree
+     - ECO stopped with RSZ-0074 (R4 reproduced)
+     - stopped
+     -
+     -
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `eco-fix.rst`_
+
+   * - E5
+     - 2f8f111 ECO on R5's routed database
+     - ECO: timing report equal to R5's byte for byte
+     - +5.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 34,333
+     - not counted
+     - `eco-fix.rst`_
+
+   * - E6
+     - 2f8f111 ECO on E2's routed database (SRAM advance 10 ps)
+     - ECO completed, 31 cells changed
+     - +2.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 34,333
+     - not counted
+     - `eco-fix.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
 .. _tree-route.rst: tree-route.rst
+.. _clock-tree-regions.rst: clock-tree-regions.rst
+.. _eco-fix.rst: eco-fix.rst

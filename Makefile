@@ -29,6 +29,7 @@ CTS_DIR       := $(BUILD)/cts
 GROUTE_DIR    := $(BUILD)/groute
 ROUTE_DIR     := $(BUILD)/route
 ECO_DIR       := $(BUILD)/eco
+RECOVER_DIR   := $(BUILD)/recover
 FINAL_DIR     := $(BUILD)/final
 CHECK_DIR     := $(BUILD)/checks
 STAMP_DIR     := $(BUILD)/stamps
@@ -42,6 +43,7 @@ CTS_DB        := $(CTS_DIR)/$(DESIGN_TOP).odb
 GROUTE_DB     := $(GROUTE_DIR)/$(DESIGN_TOP).odb
 ROUTE_DB      := $(ROUTE_DIR)/$(DESIGN_TOP).odb
 ECO_DB        := $(ECO_DIR)/$(DESIGN_TOP).odb
+RECOVER_DB    := $(RECOVER_DIR)/$(DESIGN_TOP).odb
 FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
 FINAL_GDS     := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
@@ -183,11 +185,22 @@ $(ECO_DB): $(STAMP_DIR)/eco.md5
 	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 
 # -----------------------------------------------------------------------------
+# Leakage recovery on the routed database
+# -----------------------------------------------------------------------------
+RECOVER_SETTINGS := $(PLATFORM_SETTINGS) RCX_RULES FILL_CELLS RECOVER_FROM_VT RECOVER_TO_VT \
+                    RECOVER_SETUP_MARGIN RECOVER_KEEP
+$(eval $(call stamp,recover,$(ECO_DB) $(SDC_FUNC) flow/recover.tcl flow/extract.tcl flow/corners.tcl flow/platform.tcl,$(RECOVER_SETTINGS)))
+
+$(RECOVER_DB): $(STAMP_DIR)/recover.md5
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/recover.log flow/recover.tcl > /dev/null
+
+# -----------------------------------------------------------------------------
 # Final database and hand-off views
 # -----------------------------------------------------------------------------
 # Netlist, DEF, LEF abstract and a SPEF for each corner beside the database
 FINAL_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST FILL_CELLS TAP_CELL RCX_RULES IMAGE_RESOLUTION
-$(eval $(call stamp,final,$(ECO_DB) $(SDC_FUNC) flow/final.tcl flow/corners.tcl flow/platform.tcl,$(FINAL_SETTINGS)))
+$(eval $(call stamp,final,$(RECOVER_DB) $(SDC_FUNC) flow/final.tcl flow/corners.tcl flow/platform.tcl,$(FINAL_SETTINGS)))
 
 $(FINAL_DB): $(STAMP_DIR)/final.md5
 	@mkdir -p $(@D)
@@ -211,7 +224,7 @@ $(FINAL_GDS): $(STAMP_DIR)/gds.md5
 # -----------------------------------------------------------------------------
 # Stage targets
 # -----------------------------------------------------------------------------
-.PHONY: synth scan floorplan grid place cts groute route eco final gds handoff
+.PHONY: synth scan floorplan grid place cts groute route eco recover final gds handoff
 synth:     $(SYNTH_NETLIST)
 scan:      $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
@@ -221,6 +234,7 @@ cts:       $(CTS_DB)
 groute:    $(GROUTE_DB)
 route:     $(ROUTE_DB)
 eco:       $(ECO_DB)
+recover:   $(RECOVER_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
 handoff:   $(FINAL_GDS)
@@ -349,4 +363,4 @@ check-power-ratios: $(TARGET_NETLIST) $(TARGET_DB)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(SCAN_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(PLACE_DIR) \
-	  $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early
+	  $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(FINAL_DIR) $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early

@@ -2,7 +2,7 @@
 # final.tcl : final database, netlist, parasitics and hand-off views
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
-read_db $::env(ECO_DIR)/$::env(DESIGN_TOP).odb
+read_db $::env(RECOVER_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -238,6 +238,18 @@ ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
 
 # -----------------------------------------------------------------------------
+# Leakage recovery on the routed database
+# -----------------------------------------------------------------------------
+# At SS an SLVT logic cell leaks over 40 times as much as its RVT twin
+# (INVx1 30.7 nW against 0.7 nW). A swap keeps RECOVER_SETUP_MARGIN (ps) of
+# setup slack at SS on the extracted routes. Cells named by RECOVER_KEEP
+# belong to the clock tree and keep their Vt.
+RECOVER_FROM_VT      := SL
+RECOVER_TO_VT        := R
+RECOVER_SETUP_MARGIN := 10
+RECOVER_KEEP         := ctree_*
+
+# -----------------------------------------------------------------------------
 # Final views
 # -----------------------------------------------------------------------------
 RCX_RULES            := $(PLATFORM_DIR)/rcx_patterns.rules

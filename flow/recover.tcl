@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# recover.tcl : leakage recovery by Vt swap on the routed database
+# -----------------------------------------------------------------------------
+# Logic cells of RECOVER_FROM_VT take their RECOVER_TO_VT twin wherever setup
+# slack at SS allows. Twins share the footprint and pins, so placement and
+# wires stay as they are and only the fill is placed again. The decision is
+# taken at SS alone, since corners loaded together mix their clock latencies.
+set corner_names ss
+source flow/corners.tcl
+read_db $::env(ECO_DIR)/$::env(DESIGN_TOP).odb
+set_platform_wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+set block   [ord::get_db_block]
+set out_dir $::env(RECOVER_DIR)
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own
+set spef $out_dir/eco_ss.spef
+exec env EXTRACT_DB=$::env(ECO_DIR)/$::env(DESIGN_TOP).odb EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -exit -log $out_dir/extract.log flow/extract.tcl > /dev/null 2>@ stderr
+read_spef -corner ss $spef
+
+# Standard-cell leakage: design leakage less that of the macro group
+set power          [sta::design_power [sta::cmd_scene]]
+set leakage_before [expr {[lindex $power 2] - [lindex $power 18]}]
+set setup_before   [sta::worst_slack -max -corner ss]
+set slew_before    [sta::max_slew_violation_count]
+set cap_before     [sta::max_capacitance_violation_count]
+utl::redirectFileBegin $out_dir/timing_before.rpt
+report_corners "Timing before leakage recovery, functional mode, extracted parasitics"
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
+
+# -----------------------------------------------------------------------------
+# Candidates
+# -----------------------------------------------------------------------------
+# Registers, clock gates and every cell on a clock path keep their Vt, which
+# is chosen with the clock tree
+set from_suffix _ASAP7_75t_$::env(RECOVER_FROM_VT)
+set to_suffix   _ASAP7_75t_$::env(RECOVER_TO_VT)
+set margin      $::env(RECOVER_SETUP_MARGIN)
+
+set candidates {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {[$master getType] ne "CORE" || [$master isSequential] ||
+      ![string match *$from_suffix [$master getName]]} continue
+  incr logic_cells
+  if {[string match $::env(RECOVER_KEEP) $name]} continue
+  set twin [get_lib_cells -quiet */[string map [list $from_suffix $to_suffix] [$master getName]]]
+  if {$twin eq ""} continue
+
+  set cell [get_cells $name]
+  set clocked 0
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin clocks] ne ""} {
+      set clocked 1
+    }
+  }
+  if {$clocked} continue
+
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  if {$slack >= $margin} {
+    lappend candidates [list $slack $cell $twin [get_lib_cells -of_objects $cell]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Swap
+# -----------------------------------------------------------------------------
+# Cells with the most slack go first. A swap stands when the paths through
+# the cell keep the margin and those through the drivers of its inputs lose
+# none of the slack they have below it, since the twin's input capacitance
+# changes the drivers' delay too.
+set swapped {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate slack cell twin original
+  set limits {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    dict set limits $pin $margin
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set limits $pin [expr {min($margin, [get_property $pin slack_max])}]
+    }
+  }
+
+  replace_cell $cell $twin
+  set kept 1
+  dict for {pin limit} $limits {
+    if {[get_property $pin slack_max] < $limit} {
+      set kept 0
+      break
+    }
+  }
+  if {$kept} {
+    lappend swapped $cell
+  } else {
+    replace_cell $cell $original
+  }
+}
+
+set power         [sta::design_power [sta::cmd_scene]]
+set leakage_after [expr {[lindex $power 2] - [lindex $power 18]}]
+utl::info FLW 110 [format "%d of %d %s logic cells swapped to %s (%d candidates), standard-cell leakage at SS %.3f to %.3f mW" \
+  [llength $swapped] $logic_cells $::env(RECOVER_FROM_VT) $::env(RECOVER_TO_VT) [llength $candidates] \
+  [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}]]
+
+# Each swap was judged alone, so the whole design is judged again. Delays are
+# found afresh first: after a few hundred swaps the incremental worst slack
+# read -759 ps where a full update gave +5.1 ps.
+sta::delays_invalid
+if {[sta::worst_slack -max -corner ss] < min($margin, $setup_before) - 0.05 ||
+    [sta::max_slew_violation_count] > $slew_before ||
+    [sta::max_capacitance_violation_count] > $cap_before} {
+  utl::error FLW 111 [format "after the swap: setup WNS %.1f ps, %d slew and %d capacitance violations" \
+    [sta::worst_slack -max -corner ss] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# -----------------------------------------------------------------------------
+# Fill and database
+# -----------------------------------------------------------------------------
+# Fill is placed again, since each filler takes the implant of its neighbours
+remove_fillers
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose -report_file_name $out_dir/placement.rpt
+global_connect
+
+write_db $out_dir/$::env(DESIGN_TOP).odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+utl::redirectFileBegin $out_dir/timing_after.rpt
+report_corners "Timing after leakage recovery, functional mode, extracted parasitics"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $out_dir/swapped.rpt
+puts [format "Standard-cell leakage at SS %.3f mW before, %.3f mW after, %d cells swapped" \
+  [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}] [llength $swapped]]
+foreach cell $swapped {
+  puts [format "%-24s %s" [get_full_name $cell] [get_property $cell ref_name]]
+}
+utl::redirectFileEnd

@@ -672,7 +672,23 @@ repair stops. Run E6 repeated R4's case with the fix and closed at +2.2 ps
 of setup, and run E5 repeated R5's ECO to the same timing report byte for
 byte (run record *Runs E2 to E6: global routes for the timing ECO*).
 
-``flow/final.tcl`` writes the database and the DEF before extraction, which
+``flow/recover.tcl`` then cuts leakage. At SS and 100 C an SLVT logic cell
+leaks about 99 nW against about 2 nW for its RVT twin, and SLVT logic gave
+0.650 of R5's 2.432 mW of idle power. Logic cells off the clock paths take
+their RVT twin, which has the same footprint and pins, most slack first,
+wherever the paths through the cell keep 10 ps of setup slack at SS on the
+stage's own extraction and the drivers of its inputs lose none of theirs.
+A full timing update then checks the result, and the stage stops with no
+database when setup falls below the lesser of the margin and its slack
+before, or when slew or capacitance violations rise. Registers, clock gates
+and the clock tree keep their cells, which are chosen with the tree. The
+fill is placed again, since fillers take the implant of their neighbours.
+On R5's database 3,688 of 6,521 candidates were swapped, idle leakage at SS
+fell from 1.249 to 0.905 mW and setup at SS went from +5.1 to +6.6 ps; a
+margin of 0 ps stopped the stage at -0.6 ps, since the check for each swap
+is about 0.6 ps optimistic.
+
+``flow/final.tcl`` reads the recovered database and writes the database and the DEF before extraction, which
 drops the router's patches. The hand-off views in ``build/final/`` are listed
 below.
 

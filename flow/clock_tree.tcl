@@ -633,12 +633,13 @@ proc ptree::pad_below {net padded trim} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
     set value [expr {[dict get $slacks $iterm] - $padded}]
-    # A late pad chain loses pads from its top while it stays late and the
-    # removal brings it nearer the target: taking a coarse pad off a small
-    # overshoot left whole lines 59 ps early (experiment T9)
+    # A late pad chain loses pads from its top while it stays late and,
+    # with PAD_NEAREST, while the removal brings it nearer the target: taking
+    # a coarse pad off a small overshoot left whole lines 59 ps early
+    # (experiment T9)
     set removed 0.0
     while {$value < -[setting PAD_WINDOW] / 2.0 && [is_pad [$iterm getInst]] &&
-           abs($value + [pad_delay [$iterm getInst]]) < abs($value)} {
+           (![setting PAD_NEAREST] || abs($value + [pad_delay [$iterm getInst]]) < abs($value))} {
       set pad     [$iterm getInst]
       set value   [expr {$value + [pad_delay $pad]}]
       set removed [expr {$removed + [pad_delay $pad]}]
@@ -659,8 +660,8 @@ proc ptree::pad_below {net padded trim} {
     }
     if {[is_sink $iterm]} continue
     # The lack is made up by coarse pads as far as they go, and the rest by
-    # fine pads to the nearest whole pad, since a forced pad on a small lack
-    # overshoots the target
+    # fine pads: at least one, or with PAD_NEAREST to the nearest whole pad,
+    # since a forced pad on a small lack overshoots the target
     set masters {}
     set delay 0.0
     if {!$trim && $value > [setting PAD_WINDOW]} {
@@ -669,7 +670,8 @@ proc ptree::pad_below {net padded trim} {
       if {[setting PAD_COARSE_BUFFER] ne ""} {
         set coarse [expr {int(floor($lack / [setting PAD_COARSE_DELAY]))}]
       }
-      set fine [expr {int(round(($lack - $coarse * [setting PAD_COARSE_DELAY]) / [setting PAD_DELAY]))}]
+      set fine [expr {($lack - $coarse * [setting PAD_COARSE_DELAY]) / [setting PAD_DELAY]}]
+      set fine [expr {[setting PAD_NEAREST] ? int(round($fine)) : max(int(floor($fine)), $coarse == 0)}]
       set masters [concat [lrepeat $coarse [setting PAD_COARSE_BUFFER]] [lrepeat $fine [setting PAD_BUFFER]]]
       set delay [expr {$coarse * [setting PAD_COARSE_DELAY] + $fine * [setting PAD_DELAY]}]
     }

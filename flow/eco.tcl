@@ -206,16 +206,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 100 "[llength $changed] cells added or resized by the ECO"
 
-# A new cell abutting a register left the register's SE pin without an
-# access point (DRT-1231, run C1), so new and resized cells keep a free site
-# on each side
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {

@@ -144,10 +144,10 @@ IMAGE_RESOLUTION     := 0.25
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-CTS_GATE_CELL        := ICGx5_ASAP7_75t_SL
+CTS_GATE_CELL        := ICGx4_ASAP7_75t_SL
 # A gate drives at most this many loads within this span (um), else a level
 # of driver buffers
-CTS_GATE_COUNT       := 6
+CTS_GATE_COUNT       := 20
 CTS_GATE_SPAN        := 80
 CTS_DRIVER_BUFFER    := BUFx16f_ASAP7_75t_SL
 # A gate whose loads are all registers is cloned, one copy for each group
@@ -155,14 +155,17 @@ CTS_CLONE_COUNT      := 24
 CTS_CLONE_SPAN       := 36
 CTS_CLONE_CELL       := ICGx5_ASAP7_75t_SL
 CTS_GATE_DRIVER      := BUFx24_ASAP7_75t_SL
-CTS_GATE_DIRECT      := 6
+CTS_GATE_DIRECT      := 0
 # Buffers of the planned tree, from the root beside the pin to the leaves
 CTS_TRUNK_BUFFER     := BUFx24_ASAP7_75t_SL
 CTS_TRUNK_STEP       := 90
 CTS_TOP_BUFFER       := BUFx24_ASAP7_75t_SL
 # core_clk by regions: a tap buffer and a copy of each unit gate in every
-# region of at most this span (um) of leaves
-CTS_REGION_SPAN      := 100
+# region of at most this span (um) of leaves. Empty builds R3's tree: the
+# regional tree (run C1, 100 um, with ICGx5 gates for at most six leaves,
+# BUFx12f SRAM buffers, a 20 ps SRAM advance and PAD_NEAREST) met the clock
+# targets but left setup at -19.5 ps and raised idle power (runs T11, C1)
+CTS_REGION_SPAN      :=
 CTS_TAP_BUFFER       := BUFx24_ASAP7_75t_SL
 # Taps below the top buffer at the end of each line; at 1 a line ends at its
 # tap
@@ -174,7 +177,7 @@ CTS_BALANCE_SPAN     := 300
 CTS_LEAF_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_LEAF_COUNT       := 32
 CTS_LEAF_SPAN        := 40
-CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_SL
+CTS_MACRO_BUFFER     := BUFx6f_ASAP7_75t_SL
 CTS_MACRO_OFFSET     := 7
 # Pads even out the leaves at SS; the SRAMs are clocked ahead by the
 # advance. Both pad cells are delay cells: in run R2 the 1,170 BUFx4f pads
@@ -189,10 +192,11 @@ CTS_PAD_COARSE_BUFFER := HB4xp67_ASAP7_75t_SL
 CTS_PAD_COARSE_DELAY := 66
 CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
-# The SRAMs aim 20 ps ahead of the registers: at R3's 40 ps they set the
-# skew (97.9 ps), and a smaller advance leaves more of their 50 ps of hold
-# to buffers on their inputs
-CTS_MACRO_ADVANCE    := 20
+# At 1, pads are rounded to the nearest whole pad and trimmed only towards
+# the target (the regional tree, experiments T9 to T11); at 0 as in run R3
+CTS_PAD_NEAREST      := 0
+# The SRAMs aim this far ahead of the registers
+CTS_MACRO_ADVANCE    := 40
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
 # Buffer tree of the gates' test enable, rebuilt once the gates are cloned

@@ -148,10 +148,112 @@ each, against a minimum of two tracks.
 4 Clocking
 ==========
 
-core_clk enters at the north-west corner, 9.2 um from the west edge of the
-core. Each unit gate is a ``nuc_clock_gate`` wrapper, and synthesis adds
-gates for registers with a common enable below them, so no path has more
-than two gates. apb_clk has its own small tree in the south.
+core_clk enters at the north-west corner. The plan is a trunk on M6 and M7, at
+double width and double spacing, to the centre of the core, and an H-tree from
+there to the unit clock gates. Each unit gate is a ``nuc_clock_gate`` wrapper,
+and synthesis adds gates for registers with a common enable below them, so no
+path has more than two gates. apb_clk has its own small tree in the south.
+
+The insertion budget at the SS corner is given below.
+
+=================  ==========
+Part               Budget
+=================  ==========
+Trunk              110 ps
+H-tree             80 ps
+Two gate levels    70 ps
+Leaf               60 ps
+Total              320 ps
+Limit              350 ps
+=================  ==========
+
+Up to placement the clocks are ideal. Clock nets are estimated with the RC of
+M5 (19 ohm/um), one of the layers of the tree, instead of the platform's
+average of 51 ohm/um.
+
+Synthesis inserts ICGx1 gates for every group of at least four flops that
+share an enable. Their SE pin is tied low in synthesis and moved to scan_en by
+the scan stage, as is that of every wrapper gate.
+
+4.1 Clock tree stage
+--------------------
+
+``flow/cts.tcl`` takes the ten SRAM clock pins off their net and builds both
+trees with ``flow/clock_tree.tcl``, which does not use the stock tree
+builder. Every register sits below the same sequence of stages:
+
+=====================  ==================================================
+Stage                  Cells and grouping
+=====================  ==================================================
+Root and trunk         BUFx24 SLVT beside the pin, then repeaters every
+                       90 um on the line to the top root
+Top                    one root at the end of the trunk, and one level of
+                       BUFx24 SLVT groups (at most 8 loads within 100 um)
+                       in front of the unit gates
+Unit gate              ICGx4 SLVT, driving one BUFx24 SLVT beside it, and
+                       that buffer levels of BUFx16f SLVT drivers of at
+                       most 20 loads
+Leaf gate              each fine-grained gate cloned, one ICGx5 SLVT for
+                       each group of at most 24 of its flops within 36 um,
+                       all on the gate's enable and test enable
+Leaf buffer            BUFx16f SLVT for flops behind a unit gate only, and
+                       for ungated flops (at most 32 within 40 um)
+=====================  ==================================================
+
+A register behind fewer gates than the deepest gets balance buffers (BUFx12f
+SLVT) in place of the unit gate and its drivers, so the levels match by
+construction. The groups are formed by cutting the placed sinks across their
+longer side until each group is within its count and span, and each buffer
+or clone is placed at the centre of its group. Each SRAM clock pin gets a
+BUFx6f leaf buffer of its own, 7 um outside its pin edge, below the balance
+levels of the ungated flops. The trunk and top nets take a non-default rule
+of double spacing on M4 to M7. The plan's double width is not used: the
+kit's deck refuses a width that is an even multiple of the minimum (M4.W.3,
+M5.W.3), and the router left Rect Only markers on M5 at its vias (run R1).
+OpenROAD has no per-net layer range, so these nets are routed on the clock
+layers M4 to M7 rather than on M6 and M7 alone as planned.
+
+The tree is then evened out at SS with placement parasitics. The target of
+a round is the latest register whose clock path has no pad. Going down from
+the root, a stage whose whole subtree arrives more than 15 ps ahead of the
+target gets pads ahead of its input, so that a subtree is padded once above
+its gate rather than at each leaf: delay cells HB4xp67 SLVT (counted at
+66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, never more
+than the gap, and at least one. A pad chain whose subtree arrives more than
+7.5 ps after the target loses pads from its top. The SRAM pins aim 40 ps
+ahead of the target, which keeps their 50 ps hold requirement within reach
+of the data launched by the registers, and puts the read paths 40 ps
+earlier. In run R3 they arrived 54 to 60 ps ahead of the mean register,
+which put skew at 97.9 ps; run R4 cut the advance to 10 ps (their inputs had
+at least 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at
+SS), but its ECO stopped with RSZ-0074 (fixed since, section 11), and its
+skew was not measured, so the release keeps 40 ps. Three rounds are run, each legalized, and a fourth that only takes
+pads off. The route stage runs one more round on the global routes, before
+its repair. The pads are delay cells because BUFx4f pads took 0.73 of the
+2.12 mW of idle power in run R2, and a target fixed at the latest unpadded
+register because a target at the latest register let each round's
+overshoot raise the next (run F2: 365.8 to 435.6 ps); both are recorded in
+the run record *Runs S1 to R3*, section 5.
+
+The clones share their gate's test-enable net, which the placement buffered
+for far fewer pins, so every gate's SE pin gets a buffer tree of its own
+(BUFx4f RVT, 16 pins within 40 um, then groups of four up to one root) from
+the scan_en port. Cloning leaves the function of every flop's clock enable
+unchanged; the equivalence check proves clock gates as enables.
+
+The scan chains are then reordered (section 6), the constraints are read
+again with ``::clock_tree_built`` set, so that the clocks are propagated and
+the port budgets count from the mean arrival, and slew, capacitance, setup and
+hold are repaired with the SS and FF views loaded together. Repair runs in
+functional mode, in which the SI pins keep their hold checks.
+
+4.2 Tree by regions
+-------------------
+
+The flow can also build core_clk by regions (``CTS_REGION_SPAN``), the tree
+of runs T1 to T11 and C1. It is not the tree of the release, because on the
+routed layout of run C1 it left setup at -19.5 ps and raised idle power
+(section 4.3). Its budget follows from the floorplan.
 
 The far regions decide the insertion delay. The logic of the pixel path and
 the statistics stands along the east edge, up to 285 um from the clock pin
@@ -178,21 +280,8 @@ The skew budget is 80 ps: the spread of the padded leaves (one fine pad,
 30 ps, in the worst case), the SRAM advance of 20 ps and the drift of about
 25 ps from the placement estimate to the extracted routes.
 
-Up to placement the clocks are ideal. Clock nets are estimated with the RC of
-M5 (19 ohm/um), one of the layers of the tree, instead of the platform's
-average of 51 ohm/um.
-
-Synthesis inserts ICGx1 gates for every group of at least four flops that
-share an enable. Their SE pin is tied low in synthesis and moved to scan_en by
-the scan stage, as is that of every wrapper gate.
-
-4.1 Clock tree stage
---------------------
-
-``flow/cts.tcl`` takes the ten SRAM clock pins off their net and builds both
-trees with ``flow/clock_tree.tcl``, which does not use the stock tree
-builder. core_clk is built by regions, and every register sits below the
-same sequence of stages:
+With CTS_REGION_SPAN set, core_clk is built by regions instead, and every
+register sits below the same sequence of stages:
 
 =====================  ==================================================
 Stage                  Cells and grouping
@@ -233,38 +322,11 @@ the widest unit's 130 clones over most of the east half of the core. The
 experiments that led to this tree are recorded in the run record *Clock
 tree by regions*.
 
-The tree is then evened out at SS with placement parasitics. The target of
-a round is the latest register whose clock path has no pad. Going down from
-the root, a stage whose whole subtree arrives more than 15 ps ahead of the
-target gets pads ahead of its input, so that a subtree is padded once above
-its gate rather than at each leaf: delay cells HB4xp67 SLVT (counted at
-66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, rounded to
-the nearest whole pad. A pad chain whose subtree arrives more than 7.5 ps
-after the target loses pads from its top while that brings it nearer the
-target. The SRAM pins aim 20 ps ahead of the target, which keeps their 50 ps
-hold requirement within reach of the data launched by the registers. Three
-rounds are run, each legalized, and a fourth that only takes pads off. The
-route stage runs one more round on the global routes, before its repair.
-The pads are delay cells because BUFx4f pads took 0.73 of the 2.12 mW of
-idle power in run R2, and a target fixed at the latest unpadded register
-because a target at the latest register let each round's overshoot raise
-the next (run F2: 365.8 to 435.6 ps); both are recorded in the run record
-*Runs S1 to R3*, section 5. The tree before repair is kept as
-``build/cts/tree.odb``.
+With this tree, pads are rounded to the nearest whole pad and a late chain
+loses a pad only where that brings it nearer the target
+(``CTS_PAD_NEAREST``). The SRAM advance was 20 ps.
 
-The clones and gate copies share their gate's test-enable net, which the
-placement buffered for far fewer pins, so every gate's SE pin gets a buffer
-tree of its own (BUFx4f RVT, 16 pins within 40 um, then groups of four up to
-one root) from the scan_en port. Cloning leaves the function of every flop's
-clock enable unchanged; the equivalence check proves clock gates as enables.
-
-The scan chains are then reordered (section 6), the constraints are read
-again with ``::clock_tree_built`` set, so that the clocks are propagated and
-the port budgets count from the mean arrival, and slew, capacitance, setup and
-hold are repaired with the SS and FF views loaded together. Repair runs in
-functional mode, in which the SI pins keep their hold checks.
-
-4.2 Measured tree
+4.3 Measured tree
 -----------------
 
 The tree is measured by ``scripts/check_clock_tree.tcl`` on the late arrival
@@ -301,7 +363,7 @@ clones over most of the east half of the core; more levels of drivers, or a
 unit gate of its own for the output buffer (an RTL change), are the levers
 left.
 
-4.3 Clock slew limit
+4.4 Clock slew limit
 --------------------
 
 Both modes limit the transition on every clock path of core_clk and apb_clk

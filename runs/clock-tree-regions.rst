@@ -156,3 +156,65 @@ carries more hold buffers than R5's (4,330 at the tree stage and 685 on
 the global routes, against 3,021 and 57), because the SRAMs are clocked
 20 ps ahead instead of 40 ps and need the rest of their 50 ps of hold from
 the data paths.
+
+6 Run C1: T11 through the ECO
+=============================
+
+C1 took T11's routed database through the ECO stage of commit 25ef1d7 and
+its final stage. Two findings kept the regional tree out of the release.
+
+Setup. The routed database, extracted, had -19.5 ps of setup at SS before
+the ECO, against +0.3 ps estimated on the global routes. Every failing path
+ran from u_solver's pipeline registers to the first stage of the lanes:
+
+.. code-block:: text
+
+   clock network delay (propagated)   323.5   u_solver.pipe_half[3]/CLK  (launch, late)
+   clock network delay (propagated)   236.3   u_solver.g_lane[0]...stage1_sum[16]/CLK  (capture, early)
+   clock reconvergence pessimism        5.4
+   slack (VIOLATED)                   -16.8
+
+The lines part at the root, so launch and capture share only the port and
+the root buffer, and the 5% derates on the rest of both clock paths cost
+about 28 ps that the common path of R3's tree had given back. The capture
+region also sat about 54 ps ahead of the launch region, within the skew
+target but against this path. The ECO's repair could not close it: at a
+0 ps margin it changed 6 cells and ended at -16.8 ps, and at a 25 ps
+margin it changed 69 cells and ended at -46.0 ps, because a clone that the
+repair timed on a fresh global route took 195.7 ps once routed. The ECO's
+detailed route also stopped once with DRT-1231 on the SE pin of a register
+beside the new cells; the stage now clears the wires around such a pin and
+routes again, which passed at the second attempt.
+
+Power. The power-ratio check on C1 (ECO at a 0 ps margin, no leakage
+recovery) read an idle power of 2.808 mW at TT, against R5's 1.530 mW, and
+3.733 mW at SS (31.00% of solve, against R5's 22.14%). A breakdown of the
+idle window at TT by cell class gave the cause:
+
+==============================  =====  ==========
+Class (idle, TT)                Cells  Power
+==============================  =====  ==========
+Line repeaters, BUFx24 SLVT        44  0.895 mW
+Region taps, BUFx24 SLVT           16  0.397 mW
+Ungated flops of u_control        310  0.397 mW
+Leaf buffers, BUFx16f SLVT         83  0.346 mW
+SRAM clock buffers, BUFx12f        10  0.197 mW
+Pads, HB1xp67 and HB4xp67         282  0.179 mW
+Balance buffers, BUFx12f           13  0.150 mW
+Clock gates, ICGx5 SLVT           620  0.090 mW
+==============================  =====  ==========
+
+The 16 lines carry about 3,200 um of clock wire and 44 BUFx24 repeaters
+that switch on every cycle, where R3's trunk and top levels gave 0.140 mW
+at SS. At the SS Liberty a BUFx12f SLVT drives the 20 fF of a line stage
+in 27 ps against the BUFx24's 32 ps, so smaller repeaters, and lines that
+share their first stages, are the next steps for this tree, together with
+a common clock path for u_solver and its lanes.
+
+7 Open
+======
+
+- The regional tree was not signed off. Its final insertion delay and skew
+  after the ECO were not measured on a layout with setup met.
+- T11 and C1 were judged by the project's checks and the flow's reports
+  only, not by the sign-off command.

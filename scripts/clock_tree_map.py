@@ -13,7 +13,8 @@ SCALE = 4  # pixels per um
 COLOURS = {
     "outline": (120, 120, 120),
     "macro": (70, 70, 90),
-    "flop": (45, 45, 45),
+    "cell": (38, 38, 44),
+    "flop": (80, 80, 80),
     "line": (230, 60, 50),
     "tap": (255, 200, 0),
     "gate": (60, 200, 90),
@@ -31,12 +32,14 @@ def kind_of(inst):
         return "macro"
     if name.startswith("ctree_core_clk_"):
         part = name[len("ctree_core_clk_"):].split("_")[0]
-        return {"trunk": "line", "tap": "tap", "balance": "balance", "macro": "balance",
+        return {"trunk": "line", "top": "tap", "tap": "tap", "balance": "balance", "macro": "balance",
                 "pad": "pad", "leaf": "leaf", "driver": "gate"}.get(part)
     if master.getName().startswith("ICG"):
         return "leaf" if "_clone_" in name or "u_clock_gate" not in name else "gate"
     if master.isSequential():
         return "flop"
+    if master.isCore() and not master.getName().startswith(("FILLER", "TAPCELL", "DECAP")):
+        return "cell"
     return None
 
 
@@ -80,7 +83,7 @@ def main():
     x0, y0 = to_pixel(die.xMin(), die.yMin())
     x1, y1 = to_pixel(die.xMax(), die.yMax())
     box(x0, y0, x1, y1, COLOURS["outline"], fill=False)
-    order = {"macro": 0, "flop": 1, "pad": 2, "leaf": 3, "balance": 4, "gate": 5, "tap": 6, "line": 7}
+    order = {"macro": 0, "cell": 1, "flop": 2, "pad": 3, "leaf": 4, "balance": 5, "gate": 6, "tap": 7, "line": 8}
     placed = []
     for inst in block.getInsts():
         kind = kind_of(inst)
@@ -92,7 +95,7 @@ def main():
             box(*to_pixel(bbox.xMin(), bbox.yMin()), *to_pixel(bbox.xMax(), bbox.yMax()), COLOURS["macro"], fill=False)
             continue
         x, y = to_pixel((bbox.xMin() + bbox.xMax()) // 2, (bbox.yMin() + bbox.yMax()) // 2)
-        size = {"flop": 0, "pad": 1, "leaf": 1, "balance": 2, "gate": 2, "tap": 4, "line": 4}[kind]
+        size = {"cell": 0, "flop": 0, "pad": 1, "leaf": 1, "balance": 2, "gate": 2, "tap": 4, "line": 4}[kind]
         box(x - size, y - size, x + size, y + size, COLOURS[kind])
 
     # Legend: one swatch for each kind along the bottom

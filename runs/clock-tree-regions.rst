@@ -149,6 +149,14 @@ was +0.3 ps (R5: +0.1 ps), and the detailed route left no marker.
    ctree_core_clk_tap_114          282.0    176.9    284    255.4    280.7    301.9
    ctree_core_clk_tap_115          283.4    170.3   1081    274.0    291.5    314.2
 
+The picture below, drawn by ``scripts/clock_tree_map.py`` from T11's routed
+database, shows the tree over the floorplan: line repeaters in red, region
+taps in yellow, unit gate copies in green, leaf gates and leaf buffers in
+blue, balance and SRAM buffers in purple and pads in grey, over the
+standard cells and the SRAM outlines.
+
+.. image:: images/clock_tree_t11.png
+
 The skew is set by the SRAM of u_stats.u_stat_bank0 (255.4 ps), 50 ps
 ahead of its aim of 20 ps before the target, below ctree_core_clk_tap_114
 at the east edge; the registers alone span 266.2 to 324.8 ps. The tree

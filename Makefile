@@ -315,15 +315,21 @@ formal:
 ci: function xcheck model-check ci-flow
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the
-# project's own checks on the final database. SIGNOFF_FLAGS=--release
-# applies the release bars to the same run. Every check runs past a
+# project's own checks on the final database Every check runs past a
 # failure of another, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree clock-tree-map check-views targets STAGE=final || status=1; \
 	exit $$status
+
+# The release bars on the layout that make signoff built. The command
+# compares its figures with runs/signoff.csv, which a release run may not
+# write, so it runs apart from the recording run.
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 
 # -----------------------------------------------------------------------------
 # Project target checks

@@ -12,11 +12,11 @@ pertuis_nuc,core_area_um2,34333
 pertuis_nuc,die_area_um2,35975.3
 pertuis_nuc,excepted_endpoints,1274
 pertuis_nuc,exceptions,16
-pertuis_nuc,hold_slack_ns,0.00366
+pertuis_nuc,hold_slack_ns,0.003507
 pertuis_nuc,max_delays_ns,6
 pertuis_nuc,period_ns,1
-pertuis_nuc,power_mw,79.9307
-pertuis_nuc,setup_slack_ns,0.005108
+pertuis_nuc,power_mw,79.8458
+pertuis_nuc,setup_slack_ns,0.006601
 pertuis_nuc,synth_cells,47282
 pertuis_nuc,timed_endpoints,39930
 pertuis_nuc,wire_length_um,469620

@@ -12,10 +12,12 @@ floorplan. These notes give what the chip level receives from the block and
 what it must provide. Ports, registers and their behaviour are in the
 interface specification, and the function in the block specification.
 
-Every layout figure below comes from run R5 of the run table, ``make
-signoff`` on the fixed outline, and is read from its final database, its
-extracted parasitics and its sign-off report. A later run replaces them
-table by table, and each table names the run that it comes from.
+Release 1.0 is built by run R6 of the run table, which keeps run R5's
+layout and swaps 3,688 SLVT logic cells to RVT after the ECO. Outline, pins,
+clock latency, straps and IR drop are therefore R5's figures, read from its
+final database, its extracted parasitics and its sign-off report; the power
+figures and the hand-off views are R6's. Each table names the run that it
+comes from.
 
 1 Outline and pins
 ==================
@@ -223,7 +225,7 @@ specification's allowance, and both figures are estimates.
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Total power, workload                     79.93 mW
+Total power, workload (run R6)            79.85 mW
 Standard cells                            5.60 mW
 SRAMs by Liberty, ten instances           28.33 mW (2.82 to 2.86 mW each)
 SRAM allowance                            46.0 mW: 4 mW for each of the
@@ -239,21 +241,26 @@ Limit                                     3% per rail
 The drop is taken with ideal supplies at the ten M9 straps of each net, so
 the chip's own drop to the straps adds to it. The power ratios below come
 from the testbench's activity in the idle, streaming and solve windows of
-the workload, on the final netlist and its extracted parasitics at TT, for
-the standard cells only. The gated-flop share counts the flops whose clock
-pin leads back to a clock-gate output in the final database (run R5,
-``make targets``).
+the workload, on the final netlist and its extracted parasitics, for the
+standard cells only. They are judged at SS (0.63 V, 100 C), the corner of
+the targets, and given at TT beside. The gated-flop share counts the flops
+whose clock pin leads back to a clock-gate output in the final database
+(run R6, ``make targets``).
 
-=========================================  ==============  ==========  ======
-Figure                                     Value           Target      Run
-=========================================  ==============  ==========  ======
-Idle power (clock running, no frame)       1.530 mW
-Streaming power (solver idle)              5.352 mW
-Solve power                                12.102 mW
-Idle over solve                            12.64%          <= 14%      R5
-Streaming over solve                       44.22%          <= 50%      R5
-Flops behind clock gates                   96.04%          >= 90%      R5
-=========================================  ==============  ==========  ======
+=========================================  ==========  ==========  ==========
+Figure (run R6)                            SS          TT          Target
+=========================================  ==========  ==========  ==========
+Idle power (clock running, no frame)       2.088 mW    1.473 mW
+Streaming power (solver idle)              5.236 mW    5.289 mW
+Solve power                                10.507 mW   11.926 mW
+Idle over solve                            19.88%      12.35%      <= 14%
+Streaming over solve                       49.83%      44.35%      <= 50%
+Flops behind clock gates                   96.04%                  >= 90%
+=========================================  ==========  ==========  ==========
+
+The idle ratio misses its target at SS, where leakage is about seven times
+that at TT, and stands open; its causes are in the run record *Power ratios
+at the targets' corner*.
 
 6 Hand-off views
 ================

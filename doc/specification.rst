@@ -429,3 +429,15 @@ RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded with that reason. The outline is fixed with the
 freeze: core 219.240 x 156.600 um and die 223.560 x 160.920 um (35,975.3
 um2), 1.4:1 at 53.00% starting utilization of the frozen RTL's synthesis.
+
+15 Release 1.0
+==============
+
+Release 1.0 is commit c628521, built by run R6 from a clean clone with an
+empty build folder. The sign-off command's recording run and its release run
+on that build both end with SIGNOFF PASS. The block is not signed off
+against every target: core_clk insertion delay (376.5 ps against 350 ps),
+skew (97.9 ps against 80 ps), clock-path slew (135.6 ps against 100 ps) and
+the idle power ratio at SS (19.88% of the solve power against 14%) are
+missed and stand open in ``signoff/pending``. The run record *Run R6:
+release 1.0* gives the figures, and the README lists the open items.

@@ -358,9 +358,34 @@ core area, and the cell count is of placed cells without taps.
      - not counted
      - `eco-fix.rst`_
 
+   * - C1
+     - 25ef1d7 to 4400c25, T11's routed database through the ECO
+     - ECO (DRT-1231 once, routed at the second attempt), final
+     - -16.8 (ECO at 0 ps), -46.0 (ECO at 25 ps)
+     - not recorded
+     - +5.1 (FF, ECO at 0 ps)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `clock-tree-regions.rst`_
+
+   * - R6
+     - c628521 (release 1.0: R3's tree, leakage recovery), from an empty build
+     - whole flow, make signoff, sign-off record and release runs: SIGNOFF PASS
+     - +6.6
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 53,762
+     - `release-1.0.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
 .. _tree-route.rst: tree-route.rst
 .. _clock-tree-regions.rst: clock-tree-regions.rst
 .. _eco-fix.rst: eco-fix.rst
+.. _release-1.0.rst: release-1.0.rst

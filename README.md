@@ -145,8 +145,8 @@ views (`check-views`) and `make targets` (SLVT share, gated-flop share, scan
 shift through every chain, power ratios at SS with TT beside). It runs every
 check past a failure and fails if any failed. `make release` applies the
 release bars to the built layout. From a clean checkout on 8 threads the
-flow and its checks took about 60 minutes in run R6, and each sign-off run
-about 30 minutes. `STAGE=place` runs the target checks on the placed
+flow, the views and the project checks took about 80 minutes in run R6, and
+each sign-off run about 30 minutes. `STAGE=place` runs the target checks on the placed
 database.
 
 ## Required tools

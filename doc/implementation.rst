@@ -359,9 +359,13 @@ Insertion delay is limited by the tree as built: without any pad its latest
 register, in u_pixel_path below the unit gate, two driver levels and a
 clone, arrives at 364.6 ps on the placement estimate (experiment C8), and
 the pads can only add to that. The widest unit's gate drives about 130
-clones over most of the east half of the core; more levels of drivers, or a
-unit gate of its own for the output buffer (an RTL change), are the levers
-left.
+clones over most of the east half of the core. Release 1.0 (run R6) keeps
+this tree and its figures: 376.5 ps, 97.9 ps of skew and 135.6 ps of clock
+slew at SS. The tree by regions (section 4.2) reached 324.8 ps, 69.4 ps and
+90.3 ps on the routed layout of run T11 before its ECO, but its lines share
+only the root, so its cross-region setup paths keep little of their clock
+reconvergence pessimism (-19.5 ps in run C1), and its line repeaters
+switch on every cycle (1.29 mW of idle power at TT).
 
 4.4 Clock slew limit
 --------------------
@@ -751,7 +755,9 @@ margin of 0 ps stopped the stage at -0.6 ps, since the check for each swap
 is about 0.6 ps optimistic.
 
 ``flow/final.tcl`` reads the recovered database and writes the database and the DEF before extraction, which
-drops the router's patches. The hand-off views in ``build/final/`` are listed
+drops the router's patches. ``make handoff`` builds the views that SoC
+integration receives into ``build/handoff/`` (integration notes, section 6).
+The files of the final stage in ``build/final/`` are listed
 below.
 
 =========================  ===============================================

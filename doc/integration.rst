@@ -296,7 +296,7 @@ The kit has one set of extraction rules, so the SS and FF SPEF files hold
 the same parasitics, and the TT model is written on the SS SPEF, as the
 sign-off command times TT. The boundary SDC of each mode is the mode's SDC
 without the driving cell on the clock pins, since the chip's tree drives
-them. It still reads the sign-off command's clock-arrival helper, which
+them. It still reads the sign-off command's clock-arrival procedure, which
 counts each budget from the mean register arrival of section 2. Each model
 is written in a session that loads its corner alone, with the outputs
 unloaded ahead of the SPEF. With the SDC's 4 fF in place there, the

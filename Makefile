@@ -71,7 +71,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-PLATFORM_SETTINGS := THREADS TECH_LEF CELL_LEFS MACRO_LEFS LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_GATES \
+PLATFORM_SETTINGS := THREADS TECH_LEF CELL_LEFS MACRO_LEFS LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_GATES LIB_RECOVER \
                      LIB_RTL_CELLS LIB_MACROS MIN_ROUTING_LAYER MIN_CLOCK_LAYER \
                      MAX_ROUTING_LAYER ROUTING_ADJUSTMENT
 
@@ -79,10 +79,10 @@ PLATFORM_SETTINGS := THREADS TECH_LEF CELL_LEFS MACRO_LEFS LIB_LOGIC LIB_SEQ LIB
 # Synthesis
 # -----------------------------------------------------------------------------
 SYNTH_SETTINGS := DESIGN_TOP NUM_LANES LIB_LOGIC LIB_SEQ LIB_RTL_CELLS LIB_MACROS \
-                  DONT_USE_CELLS ADDER_PREFIX_MAP CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS \
+                  DONT_USE_CELLS ADDER_PREFIX_MAP CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS RESET_GATE_UNITS \
                   ABC_DELAY_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIE_HIGH_CELL TIE_LOW_CELL \
                   PASS_BUFFER_CELL
-$(eval $(call stamp,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/reset_gate_map.v,$(SYNTH_SETTINGS)))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(@D)
@@ -156,7 +156,7 @@ $(CTS_DB): $(STAMP_DIR)/cts.md5
 # -----------------------------------------------------------------------------
 GROUTE_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE SLEW_MARGIN \
                    CAP_MARGIN ROUTE_GLOBAL_PASSES ROUTE_REPAIR_PASSES ROUTE_HOLD_MARGIN \
-                   CTS_HOLD_BUFFERS ROUTE_DISPLACEMENT ROUTE_SETUP_LIMIT \
+                   CTS_HOLD_BUFFERS ROUTE_DISPLACEMENT ROUTE_SETUP_LIMIT ROUTE_CLOCK_PADS \
                    $(sort $(filter CTS_PAD_%,$(.VARIABLES)))
 $(eval $(call stamp,groute,$(CTS_DB) $(SDC_FUNC) flow/groute.tcl flow/clock_tree.tcl flow/corners.tcl flow/platform.tcl,$(GROUTE_SETTINGS)))
 
@@ -175,7 +175,7 @@ $(ROUTE_DB): $(STAMP_DIR)/route.md5
 # Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 ECO_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE RCX_RULES \
-                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES ECO_ROUTE_ATTEMPTS CTS_HOLD_BUFFERS \
+                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES ECO_ROUTE_ATTEMPTS ECO_PADDING CTS_HOLD_BUFFERS \
                 ROUTE_DISPLACEMENT ROUTE_GLOBAL_PASSES ROUTE_END_ITERATION \
                 $(sort $(filter CTS_PAD_%,$(.VARIABLES)))
 $(eval $(call stamp,eco,$(ROUTE_DB) $(SDC_FUNC) flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/corners.tcl flow/platform.tcl,$(ECO_SETTINGS)))
@@ -188,7 +188,8 @@ $(ECO_DB): $(STAMP_DIR)/eco.md5
 # Leakage recovery on the routed database
 # -----------------------------------------------------------------------------
 RECOVER_SETTINGS := $(PLATFORM_SETTINGS) RCX_RULES FILL_CELLS RECOVER_FROM_VT RECOVER_TO_VT \
-                    RECOVER_SETUP_MARGIN RECOVER_KEEP
+                    RECOVER_SETUP_MARGIN RECOVER_KEEP RECOVER_FLOPS RECOVER_FLOP_FROM_VT \
+                    RECOVER_FLOP_TO_VT
 $(eval $(call stamp,recover,$(ECO_DB) $(SDC_FUNC) flow/recover.tcl flow/extract.tcl flow/corners.tcl flow/platform.tcl,$(RECOVER_SETTINGS)))
 
 $(RECOVER_DB): $(STAMP_DIR)/recover.md5
@@ -348,7 +349,7 @@ TARGET_DIR     := $(BUILD)/targets/$(STAGE)
 TARGET_NETLIST ?= $(if $(filter final,$(STAGE)),$(BUILD)/final,$(TARGET_DIR))/$(DESIGN_TOP).v
 TARGET_THREADS := 2
 
-.PHONY: targets check-vt-share check-gated-flops check-scan-shift check-power-ratios
+.PHONY: targets check-vt-share check-gated-flops check-scan-shift check-power-ratios power-breakdown
 targets: check-vt-share check-gated-flops check-scan-shift check-power-ratios
 
 $(TARGET_DIR)/$(DESIGN_TOP).v: $(TARGET_DB)
@@ -374,6 +375,16 @@ check-scan-shift: $(TARGET_NETLIST) $(TARGET_CHAINS)
 check-power-ratios: $(TARGET_NETLIST) $(TARGET_DB)
 	THREADS=$(TARGET_THREADS) scripts/power_ratios/run.sh $(TARGET_NETLIST) $(TARGET_DB) \
 	  $(TARGET_DIR)/power $(TARGET_SPEF)
+
+# Power of one window by cell class, from the activity of the check above:
+# make power-breakdown STAGE=final WINDOW=idle
+WINDOW ?= idle
+power-breakdown: $(TARGET_DB)
+	POWER_DB=$< POWER_SDC=$(SDC_FUNC) POWER_SPEF=$(TARGET_SPEF) \
+	  POWER_SAIF=$(TARGET_DIR)/power/$(WINDOW).saif \
+	  openroad -no_init -no_splash -exit -log $(TARGET_DIR)/power/breakdown_$(WINDOW).log \
+	  scripts/power_ratios/breakdown.tcl > /dev/null \
+	  && sed -n '/^window/,$$p' $(TARGET_DIR)/power/breakdown_$(WINDOW).log
 
 # -----------------------------------------------------------------------------
 # Cleaning

@@ -268,6 +268,7 @@ proc ptree::build {clock port macro_pins} {
   # net groups it.
   set top_items {}
   set clones 0
+  set copies 0
   foreach source [lreverse $sources] {
     lassign $source net upper
     set flops {}
@@ -300,12 +301,14 @@ proc ptree::build {clock port macro_pins} {
       }
     }
     # In place of each missing upper gate: a grouping balance buffer for its
-    # drivers, one for its own driver and one for the gate
+    # drivers, and BALANCE_SINGLES more, in R3's tree one for its own driver
+    # and one for the gate
     for {set missing [expr {$depth - $upper}]} {$missing > 0 && [llength $items]} {incr missing -1} {
       set items [level $items [setting GATE_COUNT] [dict get $um balance_span] \
                    [setting BALANCE_BUFFER] balance $clock]
-      set items [level $items 1 0 [setting BALANCE_BUFFER] balance $clock]
-      set items [level $items 1 0 [setting BALANCE_BUFFER] balance $clock]
+      for {set single 0} {$single < [setting BALANCE_SINGLES]} {incr single} {
+        set items [level $items 1 0 [setting BALANCE_BUFFER] balance $clock]
+      }
     }
     set items [concat $gates $items]
     if {$net eq $port_net} {
@@ -316,20 +319,60 @@ proc ptree::build {clock port macro_pins} {
       # GATE_SPAN; beyond that levels of drivers. A gate left with at most
       # GATE_DIRECT drivers drives them itself.
       set span [dict get $um gate_span]
-      while {[llength $items] > [setting GATE_COUNT] || [span $items] > $span} {
+      if {[setting GATE_COPIES] &&
+          ([llength $items] > [setting GATE_COUNT] || [span $items] > $span)} {
+        # With GATE_COPIES, one level of drivers at most: a gate whose
+        # drivers spread beyond GATE_SPAN gets a copy for each group of them
+        # within it, at the group's centre, on the gate's clock, enable and
+        # test enable
         set items [level $items [setting GATE_COUNT] $span [setting DRIVER_BUFFER] driver $clock]
-        set span [expr {$span * 2}]
+        set gate   [driver_inst $net]
+        set groups [bisect $items [setting GATE_COUNT] $span]
+        set index  0
+        foreach group $groups {
+          if {$index == 0} {
+            set copy     $gate
+            set copy_net $net
+          } else {
+            set name     "[$gate getName]_copy_$index"
+            set copy     [odb::dbInst_create $block [$gate getMaster] $name]
+            set copy_net [odb::dbNet_create $block "${name}_net"]
+            $copy_net setSigType CLOCK
+            foreach pin {ENA SE CLK} {
+              set from [[$gate findITerm $pin] getNet]
+              if {$from ne "NULL"} {
+                [$copy findITerm $pin] connect $from
+              }
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            $copy setPlacementStatus PLACED
+            incr copies
+          }
+          set inputs $group
+          if {[llength $group] > [setting GATE_DIRECT]} {
+            set inputs [level $group [llength $group] 1e12 [setting GATE_DRIVER] driver $clock]
+          }
+          connect $inputs $copy_net
+          move_to_loads $copy $inputs
+          incr index
+        }
+        set items $groups
+      } else {
+        while {[llength $items] > [setting GATE_COUNT] || [span $items] > $span} {
+          set items [level $items [setting GATE_COUNT] $span [setting DRIVER_BUFFER] driver $clock]
+          set span [expr {$span * 2}]
+        }
+        if {[llength $items] > [setting GATE_DIRECT]} {
+          set items [level $items [llength $items] 1e12 [setting GATE_DRIVER] driver $clock]
+        }
+        connect $items $net
+        move_to_loads [driver_inst $net] $items
       }
-      if {[llength $items] > [setting GATE_DIRECT]} {
-        set items [level $items [llength $items] 1e12 [setting GATE_DRIVER] driver $clock]
-      }
-      connect $items $net
-      move_to_loads [driver_inst $net] $items
     }
     lappend report [format "%-10s %-48s upper %d, %5d registers, %3d upper gates, %3d leaf gates, %3d loads" \
       $clock [$net getName] $upper [llength $flops] [llength $gates] [llength $leaf_gates] [llength $items]]
   }
-  lappend report [format "%-10s %d leaf gate clones" $clock $clones]
+  lappend report [format "%-10s %d leaf gate clones, %d unit gate copies" $clock $clones $copies]
 
   # Top: the gates on the port net get one level of groups; the balance
   # and SRAM branches, which are faster than a gate, get levels until at
@@ -345,6 +388,23 @@ proc ptree::build {clock port macro_pins} {
     }
   }
   set levels 1
+  set branched [expr {[setting ROOT_BRANCHES] > 0 &&
+                      [llength $top_items] > [setting TOP_COUNT]}]
+  if {$branched} {
+    # With ROOT_BRANCHES, a clock with more than TOP_COUNT such loads has
+    # its gates, balance and SRAM branches cut by place into that many
+    # groups, each with a branch buffer at its centre,
+    # and the root drives the branch buffers alone: a root that drove
+    # every top group and the pads ahead of them spread its net up to
+    # 115 um and took 57 to 70 ps (runs P1 and P2 at the tree stage)
+    set items  [concat $gate_items $other_items]
+    set count  [expr {int(ceil(double([llength $items]) / [setting ROOT_BRANCHES]))}]
+    set items  [level $items $count 1e12 [setting TOP_BUFFER] top $clock]
+    set top_items [level $items [llength $items] 1e12 [setting TOP_BUFFER] top $clock]
+    set levels 2
+    set gate_items {}
+    set other_items {}
+  }
   if {[llength $gate_items] > 1} {
     set gate_items [level $gate_items [setting TOP_COUNT] [dict get $um top_span] \
                       [setting TOP_BUFFER] top $clock]
@@ -354,7 +414,9 @@ proc ptree::build {clock port macro_pins} {
     set other_items [level $other_items [setting TOP_COUNT] $span [setting TOP_BUFFER] top $clock]
     set span [expr {$span * 2}]
   }
-  set top_items [concat $gate_items $other_items]
+  if {!$branched} {
+    set top_items [concat $gate_items $other_items]
+  }
   if {[llength $top_items] > 1} {
     set top_items [level $top_items [llength $top_items] 1e12 [setting TOP_BUFFER] top $clock]
     incr levels

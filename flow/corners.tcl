@@ -11,7 +11,7 @@ if {![info exists corner_names]} {
 }
 define_corners {*}$corner_names
 
-set slow_lists {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES LIB_MACROS}
+set slow_lists {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES LIB_RECOVER LIB_MACROS}
 foreach list $slow_lists {
   set slow_libs($list) $::env($list)
   set ::env($list) {}
@@ -22,7 +22,7 @@ foreach list $slow_lists {
 }
 
 set corner_libs(ss) [concat $::env(LIB_LOGIC) $::env(LIB_SEQ) $::env(LIB_CLOCK) \
-                       $::env(LIB_RTL_CELLS) $::env(LIB_GATES) $::env(LIB_MACROS)]
+                       $::env(LIB_RTL_CELLS) $::env(LIB_GATES) $::env(LIB_RECOVER) $::env(LIB_MACROS)]
 set corner_libs(ff) [concat $::env(LIB_FAST) $::env(LIB_MACROS)]
 foreach corner $corner_names {
   foreach lib $corner_libs($corner) {

@@ -164,14 +164,30 @@ global_route -start_incremental
 # Nets that the router left with violations lose their wires, and their
 # non-default rule where they have one: the double-width rule broke the M5
 # rectangle rule on a top net of the clock tree (run R1)
-set drc_nets {}
-set report [open $::env(ROUTE_DIR)/drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {srcs:.*net:(\S+)} $line -> name]} {
-    dict set drc_nets $name 1
+# Every net named by a violation of a router's DRC report
+proc report_nets {file} {
+  set nets {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match *srcs:* $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
   }
+  close $report
+  return [dict keys $nets]
 }
-close $report
+proc report_count {file} {
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+set drc_nets {}
+foreach name [report_nets $::env(ROUTE_DIR)/drc.rpt] {
+  dict set drc_nets $name 1
+}
 foreach name [dict keys $drc_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -206,6 +222,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 100 "[llength $changed] cells added or resized by the ECO"
 
+# New and resized cells keep ECO_PADDING sites free on each side, so that
+# they do not close the pin access of a neighbour: in run Q3 the route
+# stopped with DRT-1231 on an SE pin beside new cells
+if {[llength $changed] && $::env(ECO_PADDING) > 0} {
+  # set_placement_padding -instances reads names as patterns, and register
+  # names carry brackets, so each instance gets its padding directly
+  foreach inst $changed {
+    dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
+  }
+}
 detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -328,7 +354,11 @@ utl::info FLW 112 "$moved nets with new or moved pins routed on new guides"
 # A pin left without an access point beside the new cells stops the router
 # with DRT-1231 (run C1, the SE pin of an untouched register). The nets of
 # that cell and of the cells around it then lose their wires too, and the
-# route is run again, at most ECO_ROUTE_ATTEMPTS times in all.
+# route is run again, at most ECO_ROUTE_ATTEMPTS times in all. A route that
+# ends with violations is run again in the same way on the nets that its
+# report names: in run Q3 the second attempt stopped improving at 1,035
+# violations, which the stage then passed on. The stage stops where the
+# last attempt leaves any.
 proc cells_near {inst reach} {
   global block
   set box [$inst getBBox]
@@ -355,7 +385,27 @@ for {set attempt 1} {1} {incr attempt} {
   set output [utl::redirectStringEnd]
   puts -nonewline $output
   if {!$failed} {
-    break
+    set violations [report_count $out_dir/drc.rpt]
+    if {$violations == 0} {
+      break
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      utl::error FLW 116 "detailed route of the ECO left $violations violations after $attempt attempts (see $out_dir/drc.rpt)"
+    }
+    set dirty {}
+    foreach name [report_nets $out_dir/drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 117 "net $name of the ECO's DRC report is not in the database"
+      }
+      if {![$net isSpecial]} {
+        $net setNonDefaultRule NULL
+        dict set dirty $name $net
+      }
+    }
+    destroy_wires [dict values $dirty]
+    utl::warn FLW 118 "attempt $attempt: $violations violations, [dict size $dirty] nets routed again"
+    continue
   }
   set pins {}
   foreach line [split $output "\n"] {

@@ -17,21 +17,30 @@ set out_dir $::env(GROUTE_DIR)
 global_route -congestion_iterations $::env(ROUTE_GLOBAL_PASSES) \
   -congestion_report_file $out_dir/congestion.rpt -verbose
 
-# The tree was balanced on placement estimates. The pad buffers are evened
-# out once more on the global routes, where the clock wires have their
-# lengths and layers, and the block is then routed globally once more (an
-# incremental route stopped with EST-0104 after the pads).
-source flow/clock_tree.tcl
-foreach clock {core_clk apb_clk} {
-  ptree::pad $clock -global_routing
+# The tree was balanced on placement estimates. With ROUTE_CLOCK_PADS, the
+# pad buffers are evened out once more on the global routes, and the block
+# is then routed globally once more (an incremental route stopped with
+# EST-0104 after the pads). The global-route estimate of the clock nets
+# reads about 25 ps later than the placement estimate, and in run R6 two of
+# the round's pads made u_weight.histogram[21][9] the latest register at
+# 376.5 ps. With the tree of runs Q2 and Q3 the round did not raise the
+# extracted insertion delay (340.0 ps with it, 341.5 ps without), and the
+# repair on the global routes then sees the tree that it times: without the
+# round it ended at -23.0 ps and the routed layout at -36.6 ps (run Q3),
+# with it at +1.0 and +13.0 ps (run Q2). The round stays on.
+if {$::env(ROUTE_CLOCK_PADS)} {
+  source flow/clock_tree.tcl
+  foreach clock {core_clk apb_clk} {
+    ptree::pad $clock -global_routing
+  }
+  detailed_placement
+  ptree::write_report $out_dir/clock_pads.rpt
+  # The global-route parasitics of the pads go stale with the new route, and
+  # the router stops with EST-0104 unless the estimate is reset first
+  estimate_parasitics -placement
+  global_route -congestion_iterations $::env(ROUTE_GLOBAL_PASSES) \
+    -congestion_report_file $out_dir/congestion_padded.rpt -verbose
 }
-detailed_placement
-ptree::write_report $out_dir/clock_pads.rpt
-# The global-route parasitics of the pads go stale with the new route, and
-# the router stops with EST-0104 unless the estimate is reset first
-estimate_parasitics -placement
-global_route -congestion_iterations $::env(ROUTE_GLOBAL_PASSES) \
-  -congestion_report_file $out_dir/congestion_padded.rpt -verbose
 
 estimate_parasitics -global_routing
 utl::redirectFileBegin $out_dir/timing_global.rpt

@@ -4,7 +4,7 @@
 set_thread_count $::env(THREADS)
 
 foreach lib [concat $::env(LIB_LOGIC) $::env(LIB_SEQ) $::env(LIB_CLOCK) \
-               $::env(LIB_RTL_CELLS) $::env(LIB_GATES) $::env(LIB_MACROS)] {
+               $::env(LIB_RTL_CELLS) $::env(LIB_GATES) $::env(LIB_RECOVER) $::env(LIB_MACROS)] {
   read_liberty $lib
 }
 

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # recover.tcl : leakage recovery by Vt swap on the routed database
 # -----------------------------------------------------------------------------
-# Logic cells of RECOVER_FROM_VT take their RECOVER_TO_VT twin wherever setup
-# slack at SS allows. Twins share the footprint and pins, so placement and
+# Logic cells of RECOVER_FROM_VT take the first of their RECOVER_TO_VT twins
+# that setup slack at SS allows. Twins share the footprint and pins, so placement and
 # wires stay as they are and only the fill is placed again. The decision is
 # taken at SS alone, since corners loaded together mix their clock latencies.
 set corner_names ss
@@ -37,9 +37,9 @@ utl::redirectFileEnd
 # Candidates
 # -----------------------------------------------------------------------------
 # Registers, clock gates and every cell on a clock path keep their Vt, which
-# is chosen with the clock tree
+# is chosen with the clock tree. RECOVER_TO_VT lists the twins in the order
+# tried, lowest leakage first.
 set from_suffix _ASAP7_75t_$::env(RECOVER_FROM_VT)
-set to_suffix   _ASAP7_75t_$::env(RECOVER_TO_VT)
 set margin      $::env(RECOVER_SETUP_MARGIN)
 
 set candidates {}
@@ -51,8 +51,14 @@ foreach inst [$block getInsts] {
       ![string match *$from_suffix [$master getName]]} continue
   incr logic_cells
   if {[string match $::env(RECOVER_KEEP) $name]} continue
-  set twin [get_lib_cells -quiet */[string map [list $from_suffix $to_suffix] [$master getName]]]
-  if {$twin eq ""} continue
+  set twins {}
+  foreach vt $::env(RECOVER_TO_VT) {
+    set twin [get_lib_cells -quiet */[string map [list $from_suffix _ASAP7_75t_$vt] [$master getName]]]
+    if {$twin ne ""} {
+      lappend twins [lindex $twin 0]
+    }
+  }
+  if {![llength $twins]} continue
 
   set cell [get_cells $name]
   set clocked 0
@@ -68,7 +74,41 @@ foreach inst [$block getInsts] {
     set slack [expr {min($slack, [get_property $pin slack_max])}]
   }
   if {$slack >= $margin} {
-    lappend candidates [list $slack $cell $twin [get_lib_cells -of_objects $cell]]
+    lappend candidates [list $slack $cell $twins [get_lib_cells -of_objects $cell] {} logic]
+  }
+}
+
+# Registers of RECOVER_FLOP_FROM_VT take their RECOVER_FLOP_TO_VT twin where
+# the paths that they launch and those that they capture keep the margin.
+# By the kit's views the RVT register has a later clock-to-output and a
+# smaller hold constraint at SS and at FF, so hold can only gain, and a
+# clock pin within 3% of the LVT one. Clock gates keep their Vt.
+set flop_from _ASAP7_75t_$::env(RECOVER_FLOP_FROM_VT)
+set flop_to   _ASAP7_75t_$::env(RECOVER_FLOP_TO_VT)
+set flop_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {!$::env(RECOVER_FLOPS) || ![$master isSequential] || [string match ICG* [$master getName]] ||
+      ![string match *$flop_from [$master getName]]} continue
+  incr flop_cells
+  if {[string match $::env(RECOVER_KEEP) $name]} continue
+  set twin [get_lib_cells -quiet */[string map [list $flop_from $flop_to] [$master getName]]]
+  if {$twin eq ""} continue
+  set cell   [get_cells $name]
+  set slack  1e30
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} continue
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack eq "" || $pin_slack eq "INF"} continue
+    set slack [expr {min($slack, $pin_slack)}]
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  if {$slack >= $margin && $slack < 1e30} {
+    lappend candidates [list $slack $cell [list [lindex $twin 0]] [get_lib_cells -of_objects $cell] $inputs register]
   }
 }
 
@@ -78,41 +118,65 @@ foreach inst [$block getInsts] {
 # Cells with the most slack go first. A swap stands when the paths through
 # the cell keep the margin and those through the drivers of its inputs lose
 # none of the slack they have below it, since the twin's input capacitance
-# changes the drivers' delay too.
+# changes the drivers' delay too. A cell whose first twin fails tries the
+# next.
+# The incremental check of a swap reads up to 0.7 ps more slack than a full
+# update (runs R5 and Q5), so each swap keeps the margin and 1 ps more.
+set guard   1.0
 set swapped {}
+set swapped_to [dict create]
+set swapped_flops 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate slack cell twin original
+  lassign $candidate slack cell twins original checked_inputs kind
   set limits {}
-  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-    dict set limits $pin $margin
+  foreach pin [concat [get_pins -of_objects $cell -filter "direction==output"] $checked_inputs] {
+    dict set limits $pin [expr {$margin + $guard}]
   }
   foreach input [get_pins -of_objects $cell -filter "direction==input"] {
     set net [get_nets -quiet -of_objects $input]
     if {$net eq ""} continue
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set limits $pin [expr {min($margin, [get_property $pin slack_max])}]
+      dict set limits $pin [expr {min($margin + $guard, [get_property $pin slack_max])}]
     }
   }
 
-  replace_cell $cell $twin
-  set kept 1
-  dict for {pin limit} $limits {
-    if {[get_property $pin slack_max] < $limit} {
-      set kept 0
+  foreach twin $twins {
+    replace_cell $cell $twin
+    set kept 1
+    dict for {pin limit} $limits {
+      if {[get_property $pin slack_max] < $limit} {
+        set kept 0
+        break
+      }
+    }
+    if {$kept} {
+      lappend swapped $cell
+      if {$kind eq "register"} {
+        incr swapped_flops
+      } else {
+        dict incr swapped_to [get_name $twin]
+      }
       break
     }
-  }
-  if {$kept} {
-    lappend swapped $cell
-  } else {
     replace_cell $cell $original
   }
 }
 
 set power         [sta::design_power [sta::cmd_scene]]
 set leakage_after [expr {[lindex $power 2] - [lindex $power 18]}]
-utl::info FLW 110 [format "%d of %d %s logic cells swapped to %s (%d candidates), standard-cell leakage at SS %.3f to %.3f mW" \
-  [llength $swapped] $logic_cells $::env(RECOVER_FROM_VT) $::env(RECOVER_TO_VT) [llength $candidates] \
+set by_vt {}
+foreach vt $::env(RECOVER_TO_VT) {
+  set count 0
+  dict for {name number} $swapped_to {
+    if {[string match *_ASAP7_75t_$vt $name]} {
+      incr count $number
+    }
+  }
+  lappend by_vt "$count to $vt"
+}
+utl::info FLW 110 [format "%d of %d %s logic cells swapped (%s), %d of %d %s registers to %s, %d candidates in all, standard-cell leakage at SS %.3f to %.3f mW" \
+  [expr {[llength $swapped] - $swapped_flops}] $logic_cells $::env(RECOVER_FROM_VT) [join $by_vt ", "] \
+  $swapped_flops $flop_cells $::env(RECOVER_FLOP_FROM_VT) $::env(RECOVER_FLOP_TO_VT) [llength $candidates] \
   [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}]]
 
 # Each swap was judged alone, so the whole design is judged again. Delays are

@@ -29,9 +29,14 @@ LIB_RTL_CELLS        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 # SLVT clock gates, which the clock-tree stage swaps in
 LIB_GATES            := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 LIB_MACROS           := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+# LVT logic, the middle step of leakage recovery only: synthesis does not
+# map to it, and PLACE_DONT_USE keeps it out of every repair
+LIB_RECOVER          := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                        $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                        $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 
 # Fast corner from clock tree on: FF, 0.77 V, 25 C
-LIB_FAST             := $(subst _SS_,_FF_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS) $(LIB_GATES))
+LIB_FAST             := $(subst _SS_,_FF_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS) $(LIB_GATES) $(LIB_RECOVER))
 
 # DFFHQx4 has no scan twin, and the fractional drives crowd the pins
 DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -43,6 +48,12 @@ NUM_LANES            := 8
 ADDER_PREFIX_MAP     := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 CLOCK_GATE_CELL      := ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 CLOCK_GATE_MIN_FLOPS := 4
+# Units whose clock runs while the block idles: their registers with a
+# synchronous reset get the reset in the load condition, so that they can
+# be gated (flow/reset_gate_map.v). In run R6 the 310 ungated flops of
+# nuc_control and their 23 leaf buffers drew about 0.65 of the 2.09 mW of
+# idle power at SS.
+RESET_GATE_UNITS     := nuc_control nuc_apb_bridge
 # ABC maps for delay without dc2, whose area rewriting turned the prefix
 # adders into ripple chains (the blend's table add was 19 levels deep, run
 # R2): the built-in script of -constr, without dc2 and dretime
@@ -156,6 +167,10 @@ CTS_CLONE_SPAN       := 36
 CTS_CLONE_CELL       := ICGx5_ASAP7_75t_SL
 CTS_GATE_DRIVER      := BUFx24_ASAP7_75t_SL
 CTS_GATE_DIRECT      := 0
+# At 1, a gate whose drivers spread beyond CTS_GATE_SPAN gets a copy for
+# each group of them, so that no gate has more than one driver level below
+# its own driver; at 0 levels of drivers as in run R3
+CTS_GATE_COPIES      := 1
 # Buffers of the planned tree, from the root beside the pin to the leaves
 CTS_TRUNK_BUFFER     := BUFx24_ASAP7_75t_SL
 CTS_TRUNK_STEP       := 90
@@ -171,13 +186,24 @@ CTS_TAP_BUFFER       := BUFx24_ASAP7_75t_SL
 # tap
 CTS_LINE_TAPS        := 1
 CTS_TOP_COUNT        := 8
+# Branch buffers below the root, each over a part of the core; 0 for R3's
+# top levels
+CTS_ROOT_BRANCHES    := 4
 CTS_TOP_SPAN         := 100
 CTS_BALANCE_BUFFER   := BUFx12f_ASAP7_75t_SL
-CTS_BALANCE_SPAN     := 300
+# Single balance buffers after the grouping one. Each BUFx12f single drew
+# about 7.6 uW at SS in the idle window, against 0.25 uW for an HB1xp67 pad
+# of 30 ps (run Q1, tree stage), so the pads make up the two stages
+CTS_BALANCE_SINGLES  := 0
+# Balance groups within 100 um: at 300 um, balance buffers with 15 loads up
+# to 109 um away gave 135.6 ps of slew at SS (run R6)
+CTS_BALANCE_SPAN     := 100
 CTS_LEAF_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_LEAF_COUNT       := 32
 CTS_LEAF_SPAN        := 40
-CTS_MACRO_BUFFER     := BUFx6f_ASAP7_75t_SL
+# BUFx6f gave a 107 ps slew at three SRAM clock pins at SS (run Q1, tree
+# stage)
+CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_SL
 CTS_MACRO_OFFSET     := 7
 # Pads even out the leaves at SS; the SRAMs are clocked ahead by the
 # advance. Both pad cells are delay cells: in run R2 the 1,170 BUFx4f pads
@@ -194,9 +220,9 @@ CTS_PAD_WINDOW       := 15
 CTS_PAD_ROUNDS       := 3
 # At 1, pads are rounded to the nearest whole pad and trimmed only towards
 # the target (the regional tree, experiments T9 to T11); at 0 as in run R3
-CTS_PAD_NEAREST      := 0
+CTS_PAD_NEAREST      := 1
 # The SRAMs aim this far ahead of the registers
-CTS_MACRO_ADVANCE    := 40
+CTS_MACRO_ADVANCE    := 20
 # Trunk and top nets get double spacing on these layers
 CTS_NDR_LAYERS       := M4 M5 M6 M7
 # Buffer tree of the gates' test enable, rebuilt once the gates are cloned
@@ -217,6 +243,9 @@ CTS_HOLD_BUFFERS     := 50
 ROUTE_GLOBAL_PASSES  := 50
 ROUTE_REPAIR_PASSES  := 4
 ROUTE_HOLD_MARGIN    := 10
+# At 1, a pad round on the global routes before their repair (runs Q2, Q3;
+# see flow/groute.tcl)
+ROUTE_CLOCK_PADS     := 1
 # Microns in x and y, for repair buffers placed over macros
 ROUTE_DISPLACEMENT   := 100 100
 # Setup slack (ps) at SS after repair on the global routes below which the
@@ -241,6 +270,10 @@ ECO_HOLD_MARGIN      := 5
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
 ECO_ROUTE_ATTEMPTS   := 3
+# Free sites on each side of every new or resized cell, so that the new
+# cells close no neighbour's pin access. It did not prevent the DRT-1231 of
+# run Q4, on a register with no changed cell within 4 um.
+ECO_PADDING          := 1
 
 # -----------------------------------------------------------------------------
 # Leakage recovery on the routed database
@@ -250,8 +283,17 @@ ECO_ROUTE_ATTEMPTS   := 3
 # setup slack at SS on the extracted routes. Cells named by RECOVER_KEEP
 # belong to the clock tree and keep their Vt.
 RECOVER_FROM_VT      := SL
-RECOVER_TO_VT        := R
-RECOVER_SETUP_MARGIN := 10
+# A cell that cannot take its RVT twin tries the LVT one, which leaks about
+# a sixth of the SLVT cell at SS
+RECOVER_TO_VT        := R L
+# The check of each swap is about 0.6 ps optimistic (a 0 ps margin ended
+# at -0.6 ps in run R5); the final stage times the result again
+RECOVER_SETUP_MARGIN := 5
+# Registers take their RVT twin where the paths they launch and capture keep
+# the margin: an LVT register leaks about 25 nW at SS, its RVT twin 4 nW
+RECOVER_FLOPS        := 1
+RECOVER_FLOP_FROM_VT := L
+RECOVER_FLOP_TO_VT   := R
 RECOVER_KEEP         := ctree_*
 
 # -----------------------------------------------------------------------------
@@ -266,7 +308,7 @@ GDS_ALLOW_EMPTY      := fakeram.*
 # Hand-off views
 # -----------------------------------------------------------------------------
 HANDOFF_CORNERS      := ss tt ff
-LIB_TYPICAL          := $(subst _SS_,_TT_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS) $(LIB_GATES))
+LIB_TYPICAL          := $(subst _SS_,_TT_,$(LIB_LOGIC) $(LIB_SEQ) $(LIB_CLOCK) $(LIB_RTL_CELLS) $(LIB_GATES) $(LIB_RECOVER))
 # SPEF of each corner. The kit has one set of extraction rules, so the final
 # stage writes the same parasitics for SS and FF, and TT is timed on them too.
 HANDOFF_SPEF_ss      := ss

@@ -40,6 +40,23 @@ synth -top $top -flatten -booth -noabc -extra-map $::env(ADDER_PREFIX_MAP)
 # -----------------------------------------------------------------------------
 # Clock gates
 # -----------------------------------------------------------------------------
+# In the units whose clock runs while the block idles (RESET_GATE_UNITS, by
+# source file), a register whose synchronous reset overrides its load, or
+# sits inside it, becomes an enable flop with the reset in its load
+# condition (flow/reset_gate_map.v), so that clockgate can gate it too. The
+# function is the same in every cycle; the equivalence check of sign-off
+# compares the netlist with the RTL.
+file delete $out_dir/reset_gate.rpt
+foreach unit $::env(RESET_GATE_UNITS) {
+  set cells [list t:\$_SDFFE_* t:\$_SDFFCE_* %u a:src=*/$unit.sv:* %i]
+  tee -q -a $out_dir/reset_gate.rpt log "registers with the reset moved into the load in $unit:"
+  tee -q -a $out_dir/reset_gate.rpt select -count {*}$cells
+  techmap -map flow/reset_gate_map.v {*}$cells
+}
+simplemap
+opt_merge
+opt_clean
+
 # SE is tied low here and moved to scan_en by the scan stage
 clockgate -pos {*}$::env(CLOCK_GATE_CELL) -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)

@@ -43,7 +43,7 @@ foreach {variable name} {insertion_limit CLOCK_INSERTION_LIMIT skew_limit CLOCK_
 # The back end has no typical corner. Its session takes the TT twin of each
 # SS view alone, as one unnamed corner.
 if {$corner eq "tt"} {
-  foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES} {
+  foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES LIB_RECOVER} {
     set ::env($list) [string map {_SS_ _TT_} $::env($list)]
   }
   source flow/platform.tcl

@@ -26,7 +26,7 @@ switch $corner {
     set judged  0
     set views   "TT, 0.7 V, 25 C"
     set suffix  _tt
-    foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES} {
+    foreach list {LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_GATES LIB_RECOVER} {
       set ::env($list) [string map {_SS_ _TT_} $::env($list)]
     }
   }

@@ -8,7 +8,7 @@ set -euo pipefail
 netlist=$1
 out=$2
 mkdir -p "$out"
-for list in LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS; do
+for list in LIB_LOGIC LIB_SEQ LIB_CLOCK LIB_RTL_CELLS LIB_RECOVER; do
   [[ -n "${!list:-}" ]] || { echo "MODELS FAIL: $list is not set"; exit 1; }
 done
 [[ -f "$netlist" ]] || { echo "MODELS FAIL: no netlist $netlist"; exit 1; }
@@ -16,7 +16,7 @@ done
 # Standard cells from Liberty. The ICG cells have no function there and are
 # skipped, and tests/xcheck/icg_model.v stands in for them.
 {
-  for lib in $LIB_LOGIC $LIB_SEQ $LIB_CLOCK $LIB_RTL_CELLS; do
+  for lib in $LIB_LOGIC $LIB_SEQ $LIB_CLOCK $LIB_RTL_CELLS $LIB_RECOVER; do
     echo "read_liberty -ignore_miss_func $lib"
   done
   echo "write_verilog -noattr $out/cells.v"

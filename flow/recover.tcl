@@ -124,6 +124,7 @@ foreach inst [$block getInsts] {
 # update (runs R5 and Q5), so each swap keeps the margin and 1 ps more.
 set guard   1.0
 set swapped {}
+set original_of [dict create]
 set swapped_to [dict create]
 set swapped_flops 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
@@ -151,6 +152,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     }
     if {$kept} {
       lappend swapped $cell
+      dict set original_of [get_full_name $cell] [list $cell $original $kind]
       if {$kind eq "register"} {
         incr swapped_flops
       } else {
@@ -181,8 +183,45 @@ utl::info FLW 110 [format "%d of %d %s logic cells swapped (%s), %d of %d %s reg
 
 # Each swap was judged alone, so the whole design is judged again. Delays are
 # found afresh first: after a few hundred swaps the incremental worst slack
-# read -759 ps where a full update gave +5.1 ps.
+# read -759 ps where a full update gave +5.1 ps. Where setup then falls below
+# the lesser of the margin and the slack before, the swapped cells on the
+# failing paths, and those on the nets of their pins, take their former
+# cells back, in rounds, until it does not: in run Q6 the full update read
+# +1.5 ps after swaps each judged at 6 ps.
 sta::delays_invalid
+set floor    [expr {min($margin, $setup_before) - 0.05}]
+set reverted 0
+for {set round 1} {$round <= 20 && [sta::worst_slack -max -corner ss] < $floor} {incr round} {
+  set back {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net eq ""} continue
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $original_of $name]} {
+          dict set back $name 1
+        }
+      }
+    }
+  }
+  if {![dict size $back]} break
+  foreach name [dict keys $back] {
+    lassign [dict get $original_of $name] cell original kind
+    replace_cell $cell $original
+    dict unset original_of $name
+    incr reverted
+  }
+  sta::delays_invalid
+  utl::info FLW 119 [format "round %d: %d swapped cells on paths below %.1f ps took their cells back, setup WNS %.1f ps" \
+    $round [dict size $back] $floor [sta::worst_slack -max -corner ss]]
+}
+if {$reverted} {
+  set swapped [lmap name [dict keys $original_of] {lindex [dict get $original_of $name] 0}]
+  set power   [sta::design_power [sta::cmd_scene]]
+  utl::info FLW 120 [format "%d swaps undone, %d stand, standard-cell leakage at SS %.3f mW" \
+    $reverted [llength $swapped] [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]]
+}
 if {[sta::worst_slack -max -corner ss] < min($margin, $setup_before) - 0.05 ||
     [sta::max_slew_violation_count] > $slew_before ||
     [sta::max_capacitance_violation_count] > $cap_before} {

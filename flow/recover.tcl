@@ -189,13 +189,29 @@ utl::info FLW 110 [format "%d of %d %s logic cells swapped (%s), %d of %d %s reg
 # cells back, in rounds, until it does not: in run Q6 the full update read
 # +1.5 ps after swaps each judged at 6 ps.
 sta::delays_invalid
+file delete $out_dir/failing_paths.rpt
 set floor    [expr {min($margin, $setup_before) - 0.05}]
 set reverted 0
+set registers_back 0
 for {set round 1} {$round <= 20 && [sta::worst_slack -max -corner ss] < $floor} {incr round} {
+  utl::redirectFileAppendBegin $out_dir/failing_paths.rpt
+  puts "round $round"
+  report_checks -path_delay max -group_path_count 3 -slack_max $floor -fields {cap slew} -digits 1
+  utl::redirectFileEnd
   set back {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
-    foreach point [get_property $path points] {
-      set net [get_nets -quiet -of_objects [get_property $point pin]]
+    # The nets of the path, and the clock net of the capturing register
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    set end_cell [get_cells -quiet -of_objects [lindex $pins end]]
+    if {$end_cell ne ""} {
+      foreach pin [get_pins -quiet -of_objects $end_cell] {
+        if {[get_property $pin is_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    foreach on_path $pins {
+      set net [get_nets -quiet -of_objects $on_path]
       if {$net eq ""} continue
       foreach pin [get_pins -quiet -of_objects $net] {
         set name [get_full_name [get_cells -of_objects $pin]]
@@ -204,6 +220,17 @@ for {set round 1} {$round <= 20 && [sta::worst_slack -max -corner ss] < $floor} 
         }
       }
     }
+  }
+  # Where no swapped cell touches a failing path, the register swaps as a
+  # whole take their cells back, once
+  if {![dict size $back] && !$registers_back} {
+    set registers_back 1
+    dict for {name entry} $original_of {
+      if {[lindex $entry 2] eq "register"} {
+        dict set back $name 1
+      }
+    }
+    utl::warn FLW 121 "no swapped cell on the paths below [format %.1f $floor] ps: the [dict size $back] register swaps are undone"
   }
   if {![dict size $back]} break
   foreach name [dict keys $back] {

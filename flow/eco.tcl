@@ -98,6 +98,11 @@ proc extract {db tag {segments {}}} {
   foreach corner $corner_names {
     read_spef -corner $corner $spef
   }
+  # The port budgets count from the mean clock arrival, which the SDC finds
+  # on the parasitics that it sees: read before the extraction, its reference
+  # register left an input path of run R7 at +4.7 ps in the flow and -7.0 ps
+  # at sign-off
+  read_sdc $::env(SDC_FUNC)
   check_annotation $tag
 }
 

@@ -35,6 +35,8 @@ foreach corner $corner_names {
 foreach corner $corner_names {
   read_spef -corner $corner $out_dir/${top}_$corner.spef
 }
+# The port budgets count from the mean clock arrival on the extracted routes
+read_sdc $::env(SDC_FUNC)
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -21,6 +21,8 @@ set spef $out_dir/eco_ss.spef
 exec env EXTRACT_DB=$::env(ECO_DIR)/$::env(DESIGN_TOP).odb EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -exit -log $out_dir/extract.log flow/extract.tcl > /dev/null 2>@ stderr
 read_spef -corner ss $spef
+# The port budgets count from the mean clock arrival on the extracted routes
+read_sdc $::env(SDC_FUNC)
 
 # Standard-cell leakage: design leakage less that of the macro group
 set power          [sta::design_power [sta::cmd_scene]]

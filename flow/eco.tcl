@@ -12,7 +12,6 @@ source flow/corners.tcl
 read_db $::env(ROUTE_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(PLACE_DONT_USE)]
 
 set block   [ord::get_db_block]
@@ -99,10 +98,15 @@ proc extract {db tag {segments {}}} {
     read_spef -corner $corner $spef
   }
   # The port budgets count from the mean clock arrival, which the SDC finds
-  # on the parasitics that it sees: read before the extraction, its reference
-  # register left an input path of run R7 at +4.7 ps in the flow and -7.0 ps
-  # at sign-off
-  read_sdc $::env(SDC_FUNC)
+  # on the parasitics that it sees, and an input delay with a reference pin
+  # cannot be replaced: so the SDC is read once, on the first extraction.
+  # Read before it, its reference register left an input path of run R7 at
+  # +71.9 ps in the flow and -7.0 ps at sign-off.
+  global sdc_read
+  if {![info exists sdc_read]} {
+    read_sdc $::env(SDC_FUNC)
+    set sdc_read 1
+  }
   check_annotation $tag
 }
 

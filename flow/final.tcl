@@ -5,7 +5,6 @@ source flow/corners.tcl
 read_db $::env(RECOVER_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 
 set out_dir $::env(FINAL_DIR)
 set top     $::env(DESIGN_TOP)
@@ -35,7 +34,8 @@ foreach corner $corner_names {
 foreach corner $corner_names {
   read_spef -corner $corner $out_dir/${top}_$corner.spef
 }
-# The port budgets count from the mean clock arrival on the extracted routes
+# The port budgets count from the mean clock arrival, so the SDC is read once
+# the extracted parasitics are in
 read_sdc $::env(SDC_FUNC)
 
 # -----------------------------------------------------------------------------

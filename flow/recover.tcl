@@ -10,7 +10,6 @@ source flow/corners.tcl
 read_db $::env(ECO_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 
 set block   [ord::get_db_block]
 set out_dir $::env(RECOVER_DIR)
@@ -21,7 +20,8 @@ set spef $out_dir/eco_ss.spef
 exec env EXTRACT_DB=$::env(ECO_DIR)/$::env(DESIGN_TOP).odb EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -exit -log $out_dir/extract.log flow/extract.tcl > /dev/null 2>@ stderr
 read_spef -corner ss $spef
-# The port budgets count from the mean clock arrival on the extracted routes
+# The port budgets count from the mean clock arrival, so the SDC is read once
+# the extracted parasitics are in
 read_sdc $::env(SDC_FUNC)
 
 # Standard-cell leakage: design leakage less that of the macro group

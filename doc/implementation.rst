@@ -186,13 +186,16 @@ builder. Every register sits below the same sequence of stages:
 Stage                  Cells and grouping
 =====================  ==================================================
 Root and trunk         BUFx24 SLVT beside the pin, then repeaters every
-                       90 um on the line to the top root
-Top                    one root at the end of the trunk, and one level of
-                       BUFx24 SLVT groups (at most 8 loads within 100 um)
-                       in front of the unit gates
+                       90 um on the line to the root
+Root and branches      the root at the centre of four branch buffers
+                       (BUFx24 SLVT), each at the centre of a quarter of
+                       the unit gates, their copies and the balance and
+                       SRAM branches, cut by place
 Unit gate              ICGx4 SLVT, driving one BUFx24 SLVT beside it, and
-                       that buffer levels of BUFx16f SLVT drivers of at
-                       most 20 loads
+                       that buffer one level of BUFx16f SLVT drivers of at
+                       most 20 loads within 80 um; a gate whose drivers
+                       spread further gets a copy, on its clock, enable and
+                       test enable, for each group of drivers within 80 um
 Leaf gate              each fine-grained gate cloned, one ICGx5 SLVT for
                        each group of at most 24 of its flops within 36 um,
                        all on the gate's enable and test enable
@@ -200,40 +203,51 @@ Leaf buffer            BUFx16f SLVT for flops behind a unit gate only, and
                        for ungated flops (at most 32 within 40 um)
 =====================  ==================================================
 
-A register behind fewer gates than the deepest gets balance buffers (BUFx12f
-SLVT) in place of the unit gate and its drivers, so the levels match by
-construction. The groups are formed by cutting the placed sinks across their
-longer side until each group is within its count and span, and each buffer
-or clone is placed at the centre of its group. Each SRAM clock pin gets a
-BUFx6f leaf buffer of its own, 7 um outside its pin edge, below the balance
-levels of the ungated flops. The trunk and top nets take a non-default rule
-of double spacing on M4 to M7. The plan's double width is not used: the
-kit's deck refuses a width that is an even multiple of the minimum (M4.W.3,
-M5.W.3), and the router left Rect Only markers on M5 at its vias (run R1).
-OpenROAD has no per-net layer range, so these nets are routed on the clock
-layers M4 to M7 rather than on M6 and M7 alone as planned.
+A register behind fewer gates than the deepest gets a balance buffer
+(BUFx12f SLVT, groups of at most 20 loads within 100 um) in place of the
+unit gate and its drivers, and pads make up the rest. The groups are formed
+by cutting the placed sinks across their longer side until each group is
+within its count and span, and each buffer, gate copy or clone is placed at
+the centre of its group. Each SRAM clock pin gets a BUFx12f SLVT leaf buffer
+of its own, 7 um outside its pin edge, below the balance level of the
+ungated flops. The trunk and top nets take a non-default rule of double
+spacing on M4 to M7. The plan's double width is not used: the kit's deck
+refuses a width that is an even multiple of the minimum (M4.W.3, M5.W.3),
+and the router left Rect Only markers on M5 at its vias (run R1). OpenROAD
+has no per-net layer range, so these nets are routed on the clock layers M4
+to M7 rather than on M6 and M7 alone as planned.
+
+Three changes after release 1.0 took the tree to its targets (run record
+*Runs Q1 to Q6*). The root of R3's tree drove every top group and the pads
+ahead of early subtrees, a star net of 12 loads up to 115 um away that took
+57.5 ps and broke the slew limit at two pads (run Q1); four branch buffers
+now stand between the root and the gates. A unit gate stood at the centre of
+all its leaves, so the east leaves of u_pixel_path hung 50 um away below two
+driver levels; gate copies now keep one driver level. R3's balance groups
+took up to 20 loads within 300 um, and one BUFx12f drove 15 pads up to
+109 um away (135.6 ps); they now stay within 100 um, and the two single
+balance buffers that followed each group are gone, since each drew about
+7.6 uW in the idle window against 0.25 uW for a pad of 30 ps.
 
 The tree is then evened out at SS with placement parasitics. The target of
 a round is the latest register whose clock path has no pad. Going down from
 the root, a stage whose whole subtree arrives more than 15 ps ahead of the
 target gets pads ahead of its input, so that a subtree is padded once above
 its gate rather than at each leaf: delay cells HB4xp67 SLVT (counted at
-66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, never more
-than the gap, and at least one. A pad chain whose subtree arrives more than
-7.5 ps after the target loses pads from its top. The SRAM pins aim 40 ps
-ahead of the target, which keeps their 50 ps hold requirement within reach
-of the data launched by the registers, and puts the read paths 40 ps
-earlier. In run R3 they arrived 54 to 60 ps ahead of the mean register,
-which put skew at 97.9 ps; run R4 cut the advance to 10 ps (their inputs had
-at least 65.2 ps of hold slack and their outputs 344.5 ps of setup slack at
-SS), but its ECO stopped with RSZ-0074 (fixed since, section 11), and its
-skew was not measured, so the release keeps 40 ps. Three rounds are run, each legalized, and a fourth that only takes
-pads off. The route stage runs one more round on the global routes, before
-its repair. The pads are delay cells because BUFx4f pads took 0.73 of the
-2.12 mW of idle power in run R2, and a target fixed at the latest unpadded
-register because a target at the latest register let each round's
-overshoot raise the next (run F2: 365.8 to 435.6 ps); both are recorded in
-the run record *Runs S1 to R3*, section 5.
+66 ps) as far as they go and HB1xp67 SLVT (30 ps) for the rest, rounded to
+the nearest whole pad. A pad chain whose subtree arrives more than 7.5 ps
+after the target loses pads from its top while that brings it nearer the
+target. The SRAM pins aim 20 ps ahead of the target; in run R4, at an
+advance of 10 ps, their inputs kept at least 65.2 ps of hold slack and their
+outputs 344.5 ps of setup slack at SS, and at R3's 40 ps they arrived 54 to
+60 ps ahead of the mean register, which put skew at 97.9 ps. Three rounds
+are run, each legalized, and a fourth that only takes pads off. The route
+stage runs one more round on the global routes, before its repair (section
+8). The pads are delay cells because BUFx4f pads took 0.73 of the 2.12 mW of
+idle power in run R2, and a target fixed at the latest unpadded register
+because a target at the latest register let each round's overshoot raise
+the next (run F2: 365.8 to 435.6 ps); both are recorded in the run record
+*Runs S1 to R3*, section 5.
 
 The clones share their gate's test-enable net, which the placement buffered
 for far fewer pins, so every gate's SE pin gets a buffer tree of its own
@@ -355,17 +369,36 @@ Skew                       80 ps      56.3 ps    55.5 ps    64.3 ps     74.2 ps 
 Clock-tree pin slew, max              139.0 ps   125.3 ps   223.9 ps    161.7 ps    135.6 ps
 =========================  =========  =========  =========  ==========  ==========  ==========
 
-Insertion delay is limited by the tree as built: without any pad its latest
+R3's tree was limited by its construction: without any pad its latest
 register, in u_pixel_path below the unit gate, two driver levels and a
-clone, arrives at 364.6 ps on the placement estimate (experiment C8), and
-the pads can only add to that. The widest unit's gate drives about 130
-clones over most of the east half of the core. Release 1.0 (run R6) keeps
-this tree and its figures: 376.5 ps, 97.9 ps of skew and 135.6 ps of clock
-slew at SS. The tree by regions (section 4.2) reached 324.8 ps, 69.4 ps and
-90.3 ps on the routed layout of run T11 before its ECO, but its lines share
-only the root, so its cross-region setup paths keep little of their clock
-reconvergence pessimism (-19.5 ps in run C1), and its line repeaters
-switch on every cycle (1.29 mW of idle power at TT).
+clone, arrived at 364.6 ps on the placement estimate (experiment C8), and
+the pads could only add to that. Release 1.0 (run R6) kept it: 376.5 ps,
+97.9 ps of skew and 135.6 ps of clock slew at SS. The tree by regions
+(section 4.2) reached 324.8 ps, 69.4 ps and 90.3 ps on the routed layout of
+run T11 before its ECO, but its lines share only the root, so its
+cross-region setup paths keep little of their clock reconvergence
+pessimism (-19.5 ps in run C1), and its line repeaters switch on every
+cycle (1.29 mW of idle power at TT).
+
+The tree of section 4.1, with branch buffers below the root and unit gate
+copies, gives the figures below at SS, on the extracted routes (runs Q2 and
+Q3 before their ECO, R7 on its final layout, ``make check-clock-tree``).
+
+=========================  =========  ==========  ==========  ==========
+Quantity                   Target     Q2 routed   Q3 routed   R7 final
+=========================  =========  ==========  ==========  ==========
+Insertion delay, max       350 ps     340.0 ps    341.5 ps    337.2 ps
+Insertion delay, mean                 315.8 ps    314.5 ps    310.9 ps
+Earliest sink (an SRAM)               277.0 ps    271.1 ps    278.8 ps
+Skew                       80 ps      63.0 ps     70.4 ps     58.4 ps
+Clock-tree pin slew, max   100 ps     94.4 ps     90.9 ps     91.0 ps
+=========================  =========  ==========  ==========  ==========
+
+At the tree stage, on the placement estimate, Q3's pads aimed at 339.2 ps
+(the latest register without a pad) and its latest register reached 353.9
+ps; the extracted routes came out about 12 ps faster, as they did for Q2.
+The latest register of R7 is u_blend.offset_capture[96], at 337.2 ps. The SRAM clock pins, which aim 20 ps
+ahead of the target, arrive at 278.8 to 314.1 ps.
 
 4.4 Clock slew limit
 --------------------
@@ -431,6 +464,10 @@ Every pin over the limit is a load of one of two balance buffers
 that stand up to 109 um away. The buffers' own output slew is
 about 60 ps at SS, and the rest is the wire. The worst register clock pin
 is at 66.0 ps and the worst SRAM clock pin at 98.9 ps, both at SS.
+
+The balance groups of section 4.1 stay within 100 um, and the SRAM pins have
+BUFx12f buffers. On run R7's final layout the worst pin in both modes is
+the clock pin of u_stats.u_stat_bank2.u_macro, at 91.0, 86.9 and 84.7 ps (SS, TT, FF), and no pin is over the limit.
 
 5 Power grid
 ============
@@ -570,7 +607,8 @@ Global      flow/groute.tcl          groute/pertuis_nuc.odb      layer adjustmen
 route                                                            gate
 Detailed    flow/route.tcl           route/pertuis_nuc.odb       end iteration, fill cells
 route
-ECO         flow/eco.tcl             eco/pertuis_nuc.odb         ECO margins and passes
+ECO         flow/eco.tcl             eco/pertuis_nuc.odb         ECO margins, passes, padding
+Recovery    flow/recover.tcl         recover/pertuis_nuc.odb     RECOVER_* (Vt steps, margin)
 Final       flow/final.tcl           final/pertuis_nuc.odb       views and parasitics
 ==========  =======================  ==========================  ====================================
 
@@ -593,6 +631,20 @@ unpacked arrays are mapped to registers ahead of the generic synthesis,
 which would otherwise merge each into one wide memory word and name element
 e, bit b of a W-bit array ``[0][e*W+b]``: they keep the RTL's ``[e][b]``,
 by which the equivalence and rtl checks pair registers.
+
+Yosys's ``clockgate`` gates flops with an enable (``$_DFFE_``) only. A
+register whose synchronous reset overrides its load (``$_SDFFE_``), or whose
+load covers its reset (``$_SDFFCE_``), keeps a free-running clock. In the
+units whose clock runs while the block idles (RESET_GATE_UNITS: nuc_control
+and nuc_apb_bridge), such registers become enable flops with the reset in
+the load condition and the reset value muxed into the data
+(``flow/reset_gate_map.v``), ahead of ``clockgate``; the function is the same
+in every cycle, and the sign-off command's equivalence check compares the
+netlist with the RTL. In run Q1 this applied to 293 registers of
+nuc_control and 28 of the APB bridge, synthesis gave 13 more gates, and the
+flops on the ungated part of core_clk fell from 314 to 40. In release 1.0
+the 310 ungated flops of u_control and their 23 leaf buffers drew about 0.65
+of the 2.09 mW of idle power at SS (run R6).
 
 Placement removes the buffers of the logic mapping, places once without the
 pins, stitches the scan chains, places the pins, buffers the ports and places
@@ -722,6 +774,14 @@ nets, stopped with DRT-1231 on the SE pin of an untouched register beside
 new hold buffers; with the neighbours' nets, runs F2 and R3 routed their
 changes in 10 minutes with no marker. The stage no longer pads the tree:
 pads on the extracted wires raised E1's latest register from 413 to 462 ps.
+New and resized cells keep one free site on each side (ECO_PADDING). The
+route is checked after each attempt: a pin without an access point clears
+the nets around it, violations clear the nets that the report names, and
+the stage stops with FLW-0116 when the last of ECO_ROUTE_ATTEMPTS leaves
+any. Run Q3's ECO had passed 1,035 violations on; run Q4, the same layout
+through this stage, stopped at 1,071 after three attempts, whose count did
+not move when the nets were routed again. The cause was not found; the
+layout of the release needs no repair from the ECO (section 4.3).
 
 The resizer builds the tree of a net that it changes on that net's global
 route, and a routed database read into a new session leaves the global
@@ -739,20 +799,31 @@ of setup, and run E5 repeated R5's ECO to the same timing report byte for
 byte (run record *Runs E2 to E6: global routes for the timing ECO*).
 
 ``flow/recover.tcl`` then cuts leakage. At SS and 100 C an SLVT logic cell
-leaks about 99 nW against about 2 nW for its RVT twin, and SLVT logic gave
-0.650 of R5's 2.432 mW of idle power. Logic cells off the clock paths take
-their RVT twin, which has the same footprint and pins, most slack first,
-wherever the paths through the cell keep 10 ps of setup slack at SS on the
-stage's own extraction and the drivers of its inputs lose none of theirs.
-A full timing update then checks the result, and the stage stops with no
-database when setup falls below the lesser of the margin and its slack
-before, or when slew or capacitance violations rise. Registers, clock gates
-and the clock tree keep their cells, which are chosen with the tree. The
-fill is placed again, since fillers take the implant of their neighbours.
-On R5's database 3,688 of 6,521 candidates were swapped, idle leakage at SS
-fell from 1.249 to 0.905 mW and setup at SS went from +5.1 to +6.6 ps; a
-margin of 0 ps stopped the stage at -0.6 ps, since the check for each swap
-is about 0.6 ps optimistic.
+leaks about 99 nW against about 2 nW for its RVT twin and about 15 nW for
+its LVT twin, and SLVT logic gave 0.650 of R5's 2.432 mW of idle power.
+Logic cells off the clock paths take their RVT twin, which has the same
+footprint and pins, or the LVT one where the RVT twin fails, most slack
+first, wherever the paths through the cell keep the margin of setup slack at
+SS on the stage's own extraction and the drivers of its inputs lose none of
+theirs. The LVT logic views (LIB_RECOVER) are read by every session but
+kept out of synthesis and of every repair by PLACE_DONT_USE. Registers then
+take their RVT twin where the paths that they launch and capture keep the
+margin too: an LVT scan flop leaks about 25 nW at SS and its RVT twin 4 nW,
+and by the kit's views the RVT flop has the later clock-to-output and the
+smaller hold constraint at SS and FF (D rising: -17.0 against -8.7 ps at SS,
+-10.3 against -4.9 ps at FF), so hold can only gain, while its clock pin
+is 3% lighter. Clock gates and the clock tree keep their cells.
+
+The margin is 5 ps, and each swap keeps 1 ps more, since the incremental
+check of a swap reads up to 0.7 ps more slack than a full update: a margin
+of 0 ps stopped the stage at -0.6 ps on R5's database, and one of 5 ps
+without the guard at +4.3 ps (run Q5). A full timing update then checks the
+result, and the stage stops with no database when setup falls below the
+lesser of the margin and its slack before, or when slew or capacitance
+violations rise. The fill is placed again, since fillers take the implant of
+their neighbours. On R5's database the RVT step alone swapped 3,688 of 6,521
+candidates, and idle leakage at SS fell from 1.249 to 0.905 mW; the figures
+of the release run are in section 4.3 and the README.
 
 ``flow/final.tcl`` reads the recovered database and writes the database and the DEF before extraction, which
 drops the router's patches. ``make handoff`` builds the views that SoC

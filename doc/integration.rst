@@ -12,12 +12,10 @@ floorplan. These notes give what the chip level receives from the block and
 what it must provide. Ports, registers and their behaviour are in the
 interface specification, and the function in the block specification.
 
-Release 1.0 is built by run R6 of the run table, which keeps run R5's
-layout and swaps 3,688 SLVT logic cells to RVT after the ECO. Outline, pins,
-clock latency, straps and IR drop are therefore R5's figures, read from its
-final database, its extracted parasitics and its sign-off report; the power
-figures and the hand-off views are R6's. Each table names the run that it
-comes from.
+Release 1.1 is built by run R7 of the run table (run record *Runs Q1 to
+Q6*, section 9). Its outline and pins are those of release 1.0; its clock
+tree, clock latency, power and hand-off views are new. Each table names the
+run that it comes from.
 
 1 Outline and pins
 ==================
@@ -79,29 +77,29 @@ tables for 256 cycles before STATUS.READY rises.
 The chip's clock tree balances to the insertion delay of the block, which is
 given below for the rising edge at each corner. The figures run from the
 clock pin to every register and SRAM clock pin, on the extracted
-parasitics, without derates (run R5, ``make check-views``). The port
-budgets of section 3 count from the sign-off command's mean over the
-registers alone, which is 313.0 ps (SS), 246.0 ps (TT) and 211.0 ps (FF)
-for core_clk and 104.0 ps (SS), 79.4 ps (TT) and 66.8 ps (FF) for apb_clk,
-with the SDC's derates and its driving cell on the clock pin (run R5,
-sign-off report).
+parasitics, without derates (run R7, ``make check-views``). The port
+budgets of section 3 count from the mean clock arrival at the registers
+alone, as the SDC's ``at_mean_arrival`` finds it on the extracted layout:
+287.2 ps (SS), 228.0 ps (TT) and 197.3 ps (FF) for core_clk and 104.2 ps
+(SS), 80.4 ps (TT) and 68.3 ps (FF) for apb_clk (run R7, one corner a
+session).
 
 ==========  ======  ===========  ===========  ===========  ===========
 Clock       Corner  Minimum      Mean         Maximum      Spread
 ==========  ======  ===========  ===========  ===========  ===========
-core_clk    SS      255.3 ps     312.8 ps     348.5 ps     93.2 ps
-core_clk    TT      204.5 ps     246.5 ps     270.0 ps     65.5 ps
-core_clk    FF      175.2 ps     211.9 ps     233.1 ps     57.9 ps
-apb_clk     SS      93.7 ps      97.1 ps      100.6 ps     6.9 ps
-apb_clk     TT      73.0 ps      75.0 ps      77.4 ps      4.4 ps
-apb_clk     FF      62.3 ps      63.7 ps      65.4 ps      3.1 ps
+core_clk    SS      255.6 ps     286.1 ps     311.2 ps     55.6 ps
+core_clk    TT      203.4 ps     228.0 ps     247.4 ps     44.0 ps
+core_clk    FF      176.2 ps     198.0 ps     215.9 ps     39.7 ps
+apb_clk     SS      94.6 ps      97.0 ps      98.6 ps      4.0 ps
+apb_clk     TT      73.5 ps      75.9 ps      77.7 ps      4.2 ps
+apb_clk     FF      61.9 ps      65.3 ps      67.2 ps      5.3 ps
 ==========  ======  ===========  ===========  ===========  ===========
 
 core_clk reaches 8,869 sinks, ten of them SRAM clock pins, and apb_clk 76.
-With the SDC's 5% derates the latest core_clk register arrives at 376.5 ps
-at SS and the skew is 97.9 ps (run R5), which stand open against the block's
-targets of 350 ps and 80 ps. The SRAM clock pins arrive 54 to 60 ps ahead
-of the mean register (run R3, whose layout R5 reproduces).
+With the SDC's 5% derates the latest core_clk register arrives at 337.2 ps
+at SS and the skew is 58.4 ps (run R7, ``make check-clock-tree``), within
+the block's targets of 350 ps and 80 ps. The SRAM clock pins aim 20 ps
+ahead of the registers and arrive at 278.8 to 314.1 ps with the derates.
 
 3 Timing at the boundary
 ========================
@@ -149,23 +147,23 @@ SS on s_axis_tdata[18]), which a chip timer that adds its own driver counts
 twice. Each output has a single clock-to-output figure in
 the model, the late one. A hold check at the chip on a path that starts at a
 block output must take the early figure below instead, which is smaller at
-every corner (run R5, ``make check-views``, 4 fF load, flat timing of the
+every corner (run R7, ``make check-views``, 4 fF load, flat timing of the
 final netlist without derates).
 
 ==================  ===========  ===========  ===========  ==================
 Outputs             SS           TT           FF           Model, SS to FF
 ==================  ===========  ===========  ===========  ==================
-s_axis_tready       582.0 ps     437.1 ps     356.1 ps     681.8 to 387.6 ps
-m_axis\_*           412.2 ps     316.5 ps     264.4 ps     434.3 to 276.8 ps
-apb_p*              206.5 ps     149.2 ps     116.9 ps     218.6 to 122.5 ps
-irq_frame_done      198.2 ps     143.5 ps     113.7 ps     208.7 to 118.7 ps
-scan_out            225.3 ps     162.7 ps     127.0 ps     232.0 to 130.3 ps
+s_axis_tready       485.5 ps     365.7 ps     299.1 ps     608.6 to 360.5 ps
+m_axis\_*           369.2 ps     284.2 ps     238.4 ps     389.9 to 250.8 ps
+apb_p*              203.7 ps     148.6 ps     118.0 ps     212.4 to 122.3 ps
+irq_frame_done      192.6 ps     139.1 ps     110.2 ps     202.8 to 114.9 ps
+scan_out            225.4 ps     163.4 ps     128.3 ps     232.2 to 132.0 ps
 ==================  ===========  ===========  ===========  ==================
 
 The table gives the smallest early clock to output of each group, and the
 last column the smallest clock to output that the model gives for that
-group. The early figure of s_axis_tready is 99.8 ps below the model's at SS
-and that of m_axis_tvalid 170.0 ps.
+group. The early figure of s_axis_tready is 123.1 ps below the model's at SS
+and that of m_axis_tvalid 55.9 ps.
 
 4 Supply grid and routing
 =========================
@@ -218,23 +216,21 @@ M9          supply pins, 21.6 um                    blocked, supply pins
 
 The sign-off power and IR-drop figures are taken on the workload run of the
 testbench (98.2 us) at TT in the functional mode, with the extracted
-parasitics (run R5). The SRAMs have no power view beyond their Liberty, so
+parasitics (run R7). The SRAMs have no power view beyond their Liberty, so
 each SRAM instance counts its Liberty power from the workload plus the
 specification's allowance, and both figures are estimates.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Total power, workload (run R6)            79.85 mW
-Standard cells                            5.60 mW
-SRAMs by Liberty, ten instances           28.33 mW (2.82 to 2.86 mW each)
+Total power, workload (run R7)            79.25 mW
+Standard cells                            4.92 mW
+SRAMs by Liberty, ten instances           28.33 mW
 SRAM allowance                            46.0 mW: 4 mW for each of the
                                           four 256x64 and three 64x256,
                                           6 mW for each of the three 256x128
-Static IR drop, VDD                       1.80% (12.6 mV) at
-                                          u_stats.u_stat_bank1
-Static IR drop, VSS                       1.46% (10.2 mV) at
-                                          u_stats.u_stat_bank1
+Static IR drop, VDD                       1.80% (12.6 mV)
+Static IR drop, VSS                       1.46% (10.2 mV)
 Limit                                     3% per rail
 ========================================  ===================================
 
@@ -245,22 +241,22 @@ the workload, on the final netlist and its extracted parasitics, for the
 standard cells only. They are judged at SS (0.63 V, 100 C), the corner of
 the targets, and given at TT beside. The gated-flop share counts the flops
 whose clock pin leads back to a clock-gate output in the final database
-(run R6, ``make targets``).
+(run R7, ``make targets``).
 
 =========================================  ==========  ==========  ==========
-Figure (run R6)                            SS          TT          Target
+Figure (run R7)                            SS          TT          Target
 =========================================  ==========  ==========  ==========
-Idle power (clock running, no frame)       2.088 mW    1.473 mW
-Streaming power (solver idle)              5.236 mW    5.289 mW
-Solve power                                10.507 mW   11.926 mW
-Idle over solve                            19.88%      12.35%      <= 14%
-Streaming over solve                       49.83%      44.35%      <= 50%
-Flops behind clock gates                   96.04%                  >= 90%
+Idle power (clock running, no frame)       1.543 mW    0.896 mW
+Streaming power (solver idle)              4.657 mW    4.666 mW
+Solve power                                9.980 mW    11.366 mW
+Idle over solve                            15.46%      7.88%       <= 14%
+Streaming over solve                       46.66%      41.05%      <= 50%
+Flops behind clock gates                   99.41%                  >= 90%
 =========================================  ==========  ==========  ==========
 
 The idle ratio misses its target at SS, where leakage is about seven times
-that at TT, and stands open; its causes are in the run record *Power ratios
-at the targets' corner*.
+that at TT, and stands open; its causes are in the run records *Power ratios
+at the targets' corner* and *Runs Q1 to Q6*.
 
 6 Hand-off views
 ================

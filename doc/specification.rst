@@ -441,3 +441,18 @@ skew (97.9 ps against 80 ps), clock-path slew (135.6 ps against 100 ps) and
 the idle power ratio at SS (19.88% of the solve power against 14%) are
 missed and stand open in ``signoff/pending``. The run record *Run R6:
 release 1.0* gives the figures, and the README lists the open items.
+
+16 Release 1.1
+==============
+
+Release 1.1 is commit 1a05a41, built by run R7 from a clean clone with an
+empty build folder (run record *Runs Q1 to Q6*). The RTL is that of the
+freeze. Synthesis gates the registers of the control and the APB bridge
+whose synchronous reset overrode their load, the core_clk tree has branch
+buffers below its root and copies of the unit gates, and the leakage
+recovery takes LVT where RVT fails. The sign-off command's recording run
+ends with SIGNOFF PASS (29 checks passed, 5 not applicable) and its release run with SIGNOFF PASS (30 checks passed, 4 not applicable). core_clk
+insertion delay (337.2 ps), skew (58.4 ps) and clock-path slew (91.0 ps) meet their
+targets. The idle power ratio at SS (15.46% of the solve power against 14%)
+is missed and stands open in ``signoff/pending``; the README lists the open
+items.

@@ -381,6 +381,83 @@ core area, and the cell count is of placed cells without taps.
      - 34,333
      - 53,762
      - `release-1.0.rst`_
+   * - Q1
+     - 4745ad3 with R3's tree (CTS_GATE_COPIES 0, CTS_ROOT_BRANCHES 0, CTS_BALANCE_SINGLES 2, BUFx6f SRAM buffers)
+     - clock tree, power estimate (idle 18.82% of solve at SS)
+     - +0.4
+     - 0
+     - +4.8 (FF)
+     - not run
+     - not run
+     - 34,333
+     - 52,310
+     - `tree-branches.rst`_
+   * - Q2
+     - 4745ad3 with CTS_BALANCE_SINGLES 2, no register recovery, margin 10 ps, no ECO padding
+     - final; tree met (340.0 ps, 63.0 ps, 88.0 ps); idle 16.33% of solve at SS
+     - +10.0
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 53,212
+     - `tree-branches.rst`_
+   * - Q3
+     - Q2 with CTS_BALANCE_SINGLES 0 and ROUTE_CLOCK_PADS 0
+     - final; tree met (341.5 ps, 70.5 ps, 90.9 ps); idle 15.33% of solve at SS
+     - +2.4
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 1,035 (ECO router, passed on)
+     - 34,333
+     - 52,034
+     - `tree-branches.rst`_
+   * - Q4
+     - Q3's routed layout, ECO with padding and the violation retry
+     - ECO: stopped with FLW-0116 (1,071 violations after 3 attempts)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,071
+     - 34,333
+     - not run
+     - `tree-branches.rst`_
+   * - Q5
+     - Q2's routed layout, ECO and recovery of 4745ad3 (registers to RVT, margin 5 ps)
+     - final; idle 14.94% of solve at SS, 8,438 registers to RVT
+     - +5.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not run
+     - `tree-branches.rst`_
+   * - Q6
+     - 4745ad3's flow (Q3's tree with the pad round on the global routes)
+     - recovery: stopped with FLW-0111 (+1.5 ps against +4.7 ps before)
+     - +4.7 (ECO)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not run
+     - `tree-branches.rst`_
+   * - R7
+     - 1a05a41 (release 1.1), from an empty build
+     - whole flow, make signoff and make release: sign-off record and release runs SIGNOFF PASS; make signoff fails on the idle power ratio only
+     - +4.7
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,384
+     - `tree-branches.rst`_
 
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
@@ -389,3 +466,4 @@ core area, and the cell count is of placed cells without taps.
 .. _clock-tree-regions.rst: clock-tree-regions.rst
 .. _eco-fix.rst: eco-fix.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _tree-branches.rst: tree-branches.rst

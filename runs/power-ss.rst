@@ -118,3 +118,16 @@ clock tree still draws about 0.82 mW in the idle window at SS after the
 recovery. The regional tree of run C1 drew more, not less (run record
 *Clock tree by regions*, section 6), so a tree with fewer always-on stages
 and smaller repeaters is the lever left.
+
+5 After release 1.0
+===================
+
+The patch of section 3 was not applied. Synthesis now does the same for
+the registers of nuc_control and nuc_apb_bridge, with the RTL unchanged: a
+register whose synchronous reset overrides its load, or sits inside it,
+becomes an enable flop with the reset in its load condition before
+``clockgate`` runs (``flow/reset_gate_map.v``). In run Q1 this applied to
+293 and 28 registers, and the flops on the ungated part of core_clk fell
+from 314 to 40. The LVT step of the leakage recovery, the register recovery
+and the tree of release 1.1, with their power figures, are in the run
+record *Runs Q1 to Q6*.

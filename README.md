@@ -10,92 +10,81 @@ per-pixel residuals at two pixels a cycle. The block is one flat level,
 `pertuis_nuc`, hardened in ASAP7 at 1.0 GHz with ten SRAM macros, by a Yosys
 and OpenROAD Tcl flow driven by make.
 
-![Release 1.0, run R6: SRAM outlines, standard cells in grey, the clock trunk in red, top buffers in yellow, unit gates and their drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r6.png)
+![Release 1.1, run R7: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r7.png)
 
-**Release 1.0 is commit c628521, built by run R6. The sign-off command's
-release run ends with SIGNOFF PASS (30 checks passed, 4 not applicable); its recording run ends with
-SIGNOFF PASS (29 passed, 5 not applicable). Four of the project's own targets are missed, so the
-block is not signed off against every target:** core_clk insertion delay
-(376.5 ps against 350 ps), skew (97.9 ps against 80 ps), clock-path slew
-(135.6 ps against 100 ps) and the idle power ratio at SS (19.88% against
-14%). They stand in `signoff/pending` with what limits them. The RTL is
-frozen (commit 20244ec; block specification, section 14) and the outline is
-fixed: core 219.240 x 156.600 um, die 223.560 x 160.920 um (35,975.3 um2),
-1.4:1 at 53.00% starting utilization.
+**Release 1.1 is commit 1a05a41, built by run R7. The sign-off command's
+recording run ends with SIGNOFF PASS (29 checks passed, 5 not applicable) and its release run with
+SIGNOFF PASS (30 checks passed, 4 not applicable). One of the project's own targets is missed, so the block is
+not signed off against every target:** the idle power ratio at SS (15.46%
+against 14%). It stands in `signoff/pending` with what limits it. The
+core_clk tree now meets its insertion delay (337.2 ps against 350 ps), skew
+(58.4 ps against 80 ps) and clock-path slew (91.0 ps against 100 ps) targets,
+which release 1.0 missed. The RTL is frozen (commit 20244ec; block
+specification, section 14) and has not changed; the outline is fixed: core
+219.240 x 156.600 um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at
+53.00% starting utilization.
 
-R6 ran `make signoff` from a clean clone of c628521 with an empty build
-folder. Its layout is run R3's, reproduced stage by stage (the clock-tree
-and ECO reports are equal to R5's), with the leakage recovery stage added:
-3,688 SLVT logic cells took their RVT twins. The command refused to record
-and apply the release bars in one run, so `make signoff`'s own sign-off run
-stopped with SIGNOFF ERROR; the recording run and the release run were then
-run by hand on R6's build (`make release` now holds the second). Every
-project check ran in R6's `make signoff`.
+R7 ran `make gds handoff` from a clean clone of commit 4745ad3 with an empty
+build folder, on 8 threads. Its recovery stage stopped once (FLW-0111) and
+its first sign-off run failed on setup at one input path; the clone was
+moved on to the commits that fixed each (9083e63 and d484d1e, the recovery;
+38583c3 and 4c1ccb8, the constraints read after the extraction in the ECO,
+recovery and final stages), and make went on from the stage that had
+changed: its content stamps kept every stage before it. R7 was not rebuilt
+from an empty build at 4c1ccb8. The views were then committed (1a05a41),
+and `make signoff` and `make release` ran on the same build at 1a05a41.
+`make signoff` fails, on the idle power ratio alone. The run record *Runs
+Q1 to Q6* gives the causes, the experiments and the figures by run.
 
 ## Targets
 
-The figures come from run R6 (`runs/signoff.csv`, written by its recording
+The figures come from run R7 (`runs/signoff.csv`, written by its recording
 run, and the project checks of its `make signoff`) unless another run is
 named. The block is one flat level, so its flat timing is the sign-off
 timing itself and no separate flat-timing check exists.
 
-| Target | Limit | Measured (R6) | Status |
+| Target | Limit | Measured (R7) | Status |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +6.6 / +162.8 / +245.5 ps | met |
-| Setup, shift, SS / TT / FF | >= 0 ps | +718.3 / +808.6 / +858.6 ps | met |
-| Hold, both modes, SS / TT / FF | >= 0 ps | +6.3 / +7.7 / +3.5 ps | met |
-| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +8.7 ps from inputs, +43.6 ps to outputs (extracted, one corner loaded) | met |
-| core_clk insertion delay, SS | <= 350 ps | 376.5 ps (best routed 324.8 ps, T11, tree by regions) | open |
-| core_clk skew, SS | <= 80 ps | 97.9 ps (best routed 69.4 ps, T11) | open |
-| Clock-path slew, every corner and mode | <= 100 ps | 135.6 ps SS, 126.5 ps TT, 122.6 ps FF (90.3 ps in T11) | open |
-| SLVT share of cells | <= 25% | 7.78% (taps and fill excluded) | met |
-| Idle / solve standard-cell power, SS | <= 14% | 19.88% (TT 12.35%) | open |
-| Streaming / solve standard-cell power, SS | <= 50% | 49.83% (TT 44.35%) | met |
-| Flops behind clock gates | >= 90% | 96.04% | met |
+| Setup, func, SS / TT / FF | >= 0 ps | +4.7 / +161.8 / +245.8 ps | met |
+| Setup, shift, SS / TT / FF | >= 0 ps | +675.4 / +786.3 / +847.9 ps | met |
+| Hold, both modes, SS / TT / FF | >= 0 ps | +14.4 / +12.0 / +5.5 ps | met |
+| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +9.2 ps from inputs (apb_clk; +13.3 ps on core_clk), +37.0 ps to outputs (extracted, FF alone, own STA session) | met |
+| core_clk insertion delay, SS | <= 350 ps | 337.2 ps | met |
+| core_clk skew, SS | <= 80 ps | 58.4 ps | met |
+| Clock-path slew, every corner and mode | <= 100 ps | 91.0 ps SS, 86.9 ps TT, 84.7 ps FF (an SRAM clock pin) | met |
+| SLVT share of cells | <= 25% | 6.00% (taps and fill excluded) | met |
+| Idle / solve standard-cell power, SS | <= 14% | 15.46% (TT 7.88%); best 14.94% in run Q5 | open |
+| Streaming / solve standard-cell power, SS | <= 50% | 46.66% (TT 41.05%) | met |
+| Flops behind clock gates | >= 90% | 99.41% | met |
 | Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | met |
 | Starting utilization | 53% | 53.00% | met |
 | Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | met |
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | met on RTL (block specification, section 8.1) |
-| Placed cells | about 50,000 | 53,762 routed without taps and fill (47,282 synthesized) | NUM_LANES = 8 |
+| Placed cells | about 50,000 | 52,384 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
 
-Sign-off command on R6 (recording run): lock, size, design, bench (16 items), coverage, mutants (100% of the draw killed, 95% of the control-logic draw), equiv, rtl, gatesim, structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.85 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the built ones) and goals pass; the release run passes the same checks and record (23 of 23 figures within 2% of R5's record). The project's
-checks on R6's final layout: starting utilization, four-state reset, SLVT
-share, gated-flop share, scan shift through all 16 chains, the views check
-(GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat
-timing), the streaming power ratio at SS and the formal check of mutant 98
-pass; insertion delay, skew, clock slew and the idle power ratio fail.
+Sign-off command on R7 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.25 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the built ones) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within 2% of R7's own record). The project's checks on R7's final layout: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains and the streaming power ratio at SS pass; the idle power ratio at SS fails.
 
 ### Open items and known weaknesses
 
-- Insertion delay, skew and clock slew (R3's tree): the latest register,
-  in u_pixel_path below its unit gate, two driver levels and a clone,
-  arrives at 364.6 ps on the placement estimate without a pad, and the SRAM
-  pins arrive 54 to 60 ps ahead of the mean register at a 40 ps advance.
-  The tree by regions (lines of repeaters from the pin to every region tap
-  and a copy of each unit gate in each region; run record *Clock tree by
-  regions*) met all three on its routed layout (T11: 324.8 ps, 69.4 ps,
-  90.3 ps) but is not in the release: through the ECO (run C1) it left
-  setup at -19.5 ps, because its lines part at the root and little clock
-  reconvergence pessimism is given back between u_solver and its lanes,
-  and its 44 line repeaters and 16 taps raised idle power at TT from 1.53
-  to 2.81 mW. Smaller repeaters, shared first stages and a common path for
-  u_solver and its lanes are the next steps.
-- Idle power at SS, 19.88% of solve after leakage recovery: the always-on
-  clock tree (about 0.82 mW) and 310 ungated flops of u_control (0.33 mW)
-  limit it. A patch that makes the reset and clear part of each load
-  condition, so that synthesis gates those flops, is proved equal to the RTL
-  and estimated to save 0.27 mW, but it is not applied because the RTL is
-  frozen (run record *Power ratios at the targets' corner*). Three
-  different fixes were not tried in this round: the patch and an LVT
-  always-on tree are estimates only.
-- Hold at FF is +3.5 ps inside the block after the leakage recovery (3.7 ps
-  before it), less than the 4 to 6 ps that flat timing at the top usually
-  takes from a block; the paths from inputs keep +8.7 ps and those to
-  outputs +43.6 ps (R6, measured by an STA session outside the checks).
-- The ECO stage repairs on global routes of the routed database (runs E2 to
-  E6) and, when a pin is left without an access point, routes the nets
-  around it again (run C1, one retry). A changed net is timed on a fresh
-  global route, which on C1's layout was up to 20 ps optimistic.
+- Idle power at SS, 15.46% of the solve power against 14%. Three fixes were
+  applied: synthesis now gates the 321 registers of the control and the APB
+  bridge whose reset overrode their load (flops on the ungated clock: 314 to
+  40), leakage recovery takes LVT where RVT fails, and the tree lost its
+  single balance buffers. What is left is mostly leakage at 100 C (LVT
+  registers about 237 uW, SLVT logic about 197 uW, SLVT clock gates about
+  168 uW) and the always-on tree (SRAM, root, branch, trunk, balance and leaf
+  buffers, about 0.6 mW). Recovering the registers to RVT cut leakage from
+  0.875 to 0.451 mW on run Q5's layout (14.94%), but on R7's layout the full
+  timing update after the swaps read +2.0 ps against +4.7 ps before, with no
+  swapped cell on the failing path, its nets or the capturing register's
+  clock net, so the stage undid every register swap (FLW-0121). The cause of
+  that loss is not found. Clock gates at LVT (about -140 uW, +9 ps on every
+  gated branch) and clock gating of the SRAMs (an RTL change) are the next
+  levers; neither was run.
+- Run Q4's ECO route stopped at 1,071 violations that did not move when
+  their nets were routed again; the stage now stops on them (FLW-0116) where
+  it used to pass them on. R7's layout needs no cells from the ECO.
+- +14.4 / +12.0 / +5.5 ps_ITEM
 - Mutant 98 (`pixel_valid` stuck at 1 in the load of `hold_last`) survives
   the bench. `make formal` proves it changes no output under the control's
   one-pass-at-a-time rule, which is assumed and not proved; as a free
@@ -105,9 +94,12 @@ pass; insertion delay, skew, clock slew and the idle power ratio fail.
   stream and black boxes in LVS. The DRC figure covers the windows that the
   command samples, not the whole die. Power and IR figures rest on the SRAMs'
   Liberty power and the limit file's macro power.
-- The Liberty models hold only the late clock to output, up to 170 ps more
-  than the early figure, so a chip timer that reads only the models is
+- The Liberty models hold only the late clock to output, up to 123 ps more
+  than the early figure (run R7), so a chip timer that reads only the models is
   optimistic for hold at the block's outputs (integration notes, section 4).
+- The final timing figures of runs Q2 to Q6 were taken with the constraints
+  read before the extraction, which is optimistic on port paths by up to
+  13.3 ps (run record *Runs Q1 to Q6*, section 6).
 
 ## Hand-off
 

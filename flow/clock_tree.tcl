@@ -396,7 +396,7 @@ proc ptree::build {clock port macro_pins} {
     # groups, each with a branch buffer at its centre,
     # and the root drives the branch buffers alone: a root that drove
     # every top group and the pads ahead of them spread its net up to
-    # 115 um and took 57 to 70 ps (runs Q1 and Q2 at the tree stage)
+    # 115 um and took 57 to 70 ps (run Q1 at the tree stage; 70 ps with gate copies alone)
     set items  [concat $gate_items $other_items]
     set count  [expr {int(ceil(double([llength $items]) / [setting ROOT_BRANCHES]))}]
     set items  [level $items $count 1e12 [setting TOP_BUFFER] top $clock]

@@ -103,7 +103,10 @@ up to 115 um from it, and took 57.5 ps; two of those pads had the 111.8 and
 109.5 ps edges. The unit gate of u_pixel_path sat at the centre of all its
 leaves, and its east leaves hung 50 um away below two driver levels. Q2 took
 both at their cause: gate copies at the centre of each group of drivers, and
-four branch buffers between the root and the gates. The same path in Q2 went
+four branch buffers between the root and the gates. With the gate copies
+alone (a trial on Q1's placement, before the branch buffers), the root
+stage took 70 ps, since it then drove the copies' top groups too, and the
+target stayed at 377.6 ps. The same path in Q2 went
 root 90.2 ps, branch 136.3 ps, gate copy 187.1 ps, clone 290.5 ps.
 
 =========================  ======  ========  ========  ========  ========

@@ -201,8 +201,12 @@ u_blend.offset_capture[64] to offset_sum[4][15] then had no swapped cell on
 it, on its nets or on its capturing register's clock net, and the stage
 undid the 8,451 register swaps (FLW-0121), which brought setup back to
 +4.7 ps. 4,274 logic swaps stand, and standard-cell leakage at SS went from
-0.866 to 0.642 mW. The loss that the register swaps caused on that path was
-not traced. (The summary line of ``recover/swapped.rpt`` gives the leakage
+0.866 to 0.642 mW. A trial on Q6's database in which each register swap had
+to keep 10 ps more slack on all its pins (16 ps) swapped 8,278 registers
+and ended the same way: +2.0 ps after the first round, then every register
+swap undone. The loss does not come from the data paths of the swapped
+registers, which points at the clock paths (the RVT clock pin is 3%
+lighter, which moves the leaves that drive it); it was not traced. (The summary line of ``recover/swapped.rpt`` gives the leakage
 before the undo, 0.447 mW.)
 
 6 Port budgets on the extracted layout

@@ -335,7 +335,7 @@ share and scan shift through all 16 chains. The excerpts are in
 ``runs/excerpts/r7``.
 
 10 Open
-======
+=======
 
 - The idle power ratio at SS is missed (15.46% in R7, best 14.94% in Q5).
 - The register recovery lost 2.7 ps on a path with no swapped cell on it,

@@ -121,7 +121,9 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the project's four-state reset simulation, the model's
+checks on the RTL (the command compares the locked limits only where the
+lock stands beside the checkout, and reports the lock check as not
+applicable elsewhere), the project's four-state reset simulation, the model's
 self-test, and the flow through placement with its design, floorplan and
 early sign-off checks. It takes about 10 minutes.
 

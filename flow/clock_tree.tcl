@@ -783,6 +783,60 @@ proc ptree::pad {clock {parasitics -placement} {trim 0}} {
   return $pads
 }
 
+# The leaf gates below a clock net
+proc ptree::leaf_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [is_leaf_gate $inst]} {
+      lappend gates $inst
+    } else {
+      set output [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]]
+      lappend gates {*}[leaf_gates [$output getNet]]
+    }
+  }
+  return $gates
+}
+
+# Leaf gates whose registers arrive early take the slower master, whose
+# delay then stands in for pads: a gate keeps the slow master where its
+# latest register stays at least half the pad window ahead of the target
+# (the latest register of the clock), so that no slowed branch sets the
+# target and each ends where a padded one would. Earliest branches go
+# first. An LVT ICGx5 leaks about a sixth of the SLVT one at SS and is
+# about 10 ps slower at a leaf (run Q7, placement estimate).
+proc ptree::slow_leaf_gates {clock master_name} {
+  variable report
+  estimate_parasitics -placement
+  set block    [ord::get_db_block]
+  set slow     [[ord::get_db] findMaster $master_name]
+  set port_net [[$block findBTerm $clock] getNet]
+  set target   [latest_register $port_net 0]
+  set limit    [expr {$target - [setting PAD_WINDOW] / 2.0}]
+  set gates {}
+  foreach inst [leaf_gates $port_net] {
+    if {[[$inst getMaster] getName] eq $master_name} continue
+    lappend gates [list [latest_register [[$inst findITerm GCLK] getNet] 0] $inst]
+  }
+  set slowed 0
+  foreach entry [lsort -real -index 0 $gates] {
+    lassign $entry latest inst
+    if {$latest >= $limit} break
+    set fast [$inst getMaster]
+    $inst swapMaster $slow
+    if {[latest_register [[$inst findITerm GCLK] getNet] 0] > $limit} {
+      $inst swapMaster $fast
+    } else {
+      incr slowed
+    }
+  }
+  set after [latest_register $port_net 0]
+  lappend report [format "%-10s slow gates: %d of %d leaf gates to %s, target %.1f ps, limit %.1f ps, latest %.1f ps after (parasitics -placement)" \
+    $clock $slowed [llength $gates] $master_name $target $limit $after]
+  return $slowed
+}
+
 # Latest arrival over the registers (not the SRAMs) below a net; with
 # unpadded set, over those whose clock path below the net has no pad
 proc ptree::latest_register {net unpadded} {

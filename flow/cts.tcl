@@ -83,12 +83,16 @@ foreach inst [$block getInsts] {
 utl::info FLW 52 "$gates clock gates resized"
 
 # Propagated clocks. The new buffers are legalized first, since a buffer
-# at the centre of its sinks can sit on a crowded row, and pad buffers then
+# at the centre of its sinks can sit on a crowded row; leaf gates whose
+# registers arrive early then take CTS_SLOW_CLONE_CELL, and pad buffers then
 # even out the leaves in CTS_PAD_ROUNDS rounds, legalized after each. A last
 # round only takes pads off the chains that the rounds before left late.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 detailed_placement
+if {$::env(CTS_SLOW_CLONE_CELL) ne ""} {
+  ptree::slow_leaf_gates core_clk $::env(CTS_SLOW_CLONE_CELL)
+}
 for {set round 0} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
   foreach clock {core_clk apb_clk} {
     ptree::pad $clock -placement [expr {$round == $::env(CTS_PAD_ROUNDS)}]

@@ -142,6 +142,25 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       dict set limits $pin [expr {min($margin + $guard, [get_property $pin slack_max])}]
     }
   }
+  # The twin's output edge is slower, and a cell that it drives passes on
+  # the slowest edge at any of its inputs, so paths that only pass beside
+  # the swapped cell slow down too: the outputs of the cells that it drives
+  # lose none of the slack that they have below the margin. Without this,
+  # the register swaps of run R7 cost the path u_blend.offset_capture[64] to
+  # offset_sum[4][15] 2.8 ps through the side inputs of its adder cells.
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+        set limit [expr {min($margin + $guard, [get_property $pin slack_max])}]
+        if {[dict exists $limits $pin]} {
+          set limit [expr {min($limit, [dict get $limits $pin])}]
+        }
+        dict set limits $pin $limit
+      }
+    }
+  }
 
   foreach twin $twins {
     replace_cell $cell $twin
@@ -202,16 +221,19 @@ for {set round 1} {$round <= 20 && [sta::worst_slack -max -corner ss] < $floor} 
   utl::redirectFileEnd
   set back {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
-    # The nets of the path, and the clock net of the capturing register
+    # The nets of the path, the clock nets of its two registers, and the
+    # nets at the side inputs of its cells, whose drivers set the slowest
+    # edge that each cell passes on
     set pins [lmap point [get_property $path points] {get_property $point pin}]
-    set end_cell [get_cells -quiet -of_objects [lindex $pins end]]
-    if {$end_cell ne ""} {
-      foreach pin [get_pins -quiet -of_objects $end_cell] {
-        if {[get_property $pin is_clock]} {
-          lappend pins $pin
-        }
+    set side {}
+    foreach pin $pins {
+      set on_cell [get_cells -quiet -of_objects $pin]
+      if {$on_cell eq ""} continue
+      foreach cell_pin [get_pins -quiet -of_objects $on_cell -filter "direction==input"] {
+        lappend side $cell_pin
       }
     }
+    lappend pins {*}$side
     foreach on_path $pins {
       set net [get_nets -quiet -of_objects $on_path]
       if {$net eq ""} continue
@@ -248,8 +270,9 @@ for {set round 1} {$round <= 20 && [sta::worst_slack -max -corner ss] < $floor} 
 if {$reverted} {
   set swapped [lmap name [dict keys $original_of] {lindex [dict get $original_of $name] 0}]
   set power   [sta::design_power [sta::cmd_scene]]
+  set leakage_after [expr {[lindex $power 2] - [lindex $power 18]}]
   utl::info FLW 120 [format "%d swaps undone, %d stand, standard-cell leakage at SS %.3f mW" \
-    $reverted [llength $swapped] [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]]
+    $reverted [llength $swapped] [expr {$leakage_after * 1e3}]]
 }
 if {[sta::worst_slack -max -corner ss] < min($margin, $setup_before) - 0.05 ||
     [sta::max_slew_violation_count] > $slew_before ||

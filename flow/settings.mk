@@ -26,7 +26,8 @@ LIB_LOGIC            := $(foreach vt,RVT SLVT,\
 LIB_SEQ              := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 LIB_CLOCK            := $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 LIB_RTL_CELLS        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-# SLVT clock gates, which the clock-tree stage swaps in
+# SLVT clock gates, which the clock-tree stage swaps in (early leaf gates
+# take the LVT twin, CTS_SLOW_CLONE_CELL)
 LIB_GATES            := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 LIB_MACROS           := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 # LVT logic, the middle step of leakage recovery only: synthesis does not
@@ -165,6 +166,13 @@ CTS_DRIVER_BUFFER    := BUFx16f_ASAP7_75t_SL
 CTS_CLONE_COUNT      := 24
 CTS_CLONE_SPAN       := 36
 CTS_CLONE_CELL       := ICGx5_ASAP7_75t_SL
+# Leaf gates and copies whose registers arrive early take this slower master
+# in place of pads (empty: none). In run R7 the 531 SLVT copies leaked 168 uW
+# of the 1,543 uW of standard-cell power in the idle window at SS, about
+# 317 nW each, and an LVT copy leaks about a sixth of that. Every copy at
+# LVT (run Q7) added about 10 ps to every gated branch and raised the
+# latest register at the tree stage from 353.9 to 364.2 ps.
+CTS_SLOW_CLONE_CELL  := ICGx5_ASAP7_75t_L
 CTS_GATE_DRIVER      := BUFx24_ASAP7_75t_SL
 CTS_GATE_DIRECT      := 0
 # At 1, a gate whose drivers spread beyond CTS_GATE_SPAN gets a copy for

@@ -271,6 +271,19 @@ CLOCK_TREE_MODES   := func shift
 CLOCK_TREE_CORNERS := ss tt ff
 clock_tree_spef     = $(FINAL_DIR)/$(DESIGN_TOP)_$(if $(filter tt,$(1)),ss,$(1)).spef
 
+# Mean clock arrival and the worst port hold paths of the final layout, one
+# corner a session: figures for the integration notes, judged by no one
+.PHONY: boundary-report
+boundary-report: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(foreach corner,ss tt ff, \
+	  log=$(CHECK_DIR)/boundary_$(corner).log; \
+	  REPORT_CORNER=$(corner) openroad -no_init -no_splash -exit scripts/boundary_report.tcl > $$log 2>&1; \
+	  grep -q "^DONE" $$log || { status=1; echo "$(corner): no report"; tail -5 $$log; }; \
+	  sed -n '/^MEAN/p; /^HOLD/,/^DONE/p' $$log | grep -v "^$$\|^DONE\|^Endpoint\|^----\|^ *Delay" ;) \
+	exit $$status
+
 check-clock-tree: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	status=0; \

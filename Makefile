@@ -281,7 +281,7 @@ boundary-report: $(FINAL_DB)
 	  log=$(CHECK_DIR)/boundary_$(corner).log; \
 	  REPORT_CORNER=$(corner) openroad -no_init -no_splash -exit scripts/boundary_report.tcl > $$log 2>&1; \
 	  grep -q "^DONE" $$log || { status=1; echo "$(corner): no report"; tail -5 $$log; }; \
-	  sed -n '/^MEAN/p; /^HOLD/,/^DONE/p' $$log | grep -v "^$$\|^DONE\|^Endpoint\|^----\|^ *Delay" ;) \
+	  sed -n '/^MEAN/p; /^LATENCY/,/^DONE/p' $$log | grep -v "^$$\|^DONE\|^Endpoint\|^----\|^ *Delay" ;) \
 	exit $$status
 
 check-clock-tree: $(FINAL_DB)

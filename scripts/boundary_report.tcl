@@ -5,8 +5,10 @@
 # REPORT_CORNER (ss, tt or ff) set. One corner is loaded a session, as the
 # views are written. It prints the mean clock arrival of each clock, which
 # the port budgets count from (the SDC's at_mean_arrival picks the register
-# nearest it), and the two worst hold paths from the data inputs and to the
-# outputs, on the extracted parasitics. It reports and judges nothing.
+# nearest it), the late clock arrival at the register and SRAM clock pins of
+# each unit (derates included, as check_clock_tree.tcl measures them), and
+# the two worst hold paths from the data inputs and to the outputs, on the
+# extracted parasitics. It reports and judges nothing.
 set report_corner $::env(REPORT_CORNER)
 if {$report_corner ni {ss tt ff}} {
   puts "FAIL  REPORT_CORNER = $report_corner is none of ss, tt and ff"
@@ -35,6 +37,30 @@ read_sdc $::env(SDC_FUNC)
 
 puts [format "MEAN %s core_clk %.1f apb_clk %.1f" $report_corner \
   [mean_clock_arrival core_clk] [mean_clock_arrival apb_clk]]
+
+# Units are the top-level instances, and the solver's lanes each one
+set units [dict create]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
+  set name [get_full_name $pin]
+  regsub {[./\[].*} $name "" unit
+  if {[regexp {^u_solver\.g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    set unit "u_solver lane $lane"
+  }
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 1e30 -1e30 0.0 0]
+  }
+  lassign [dict get $units $unit] least most sum count
+  dict set units $unit [list [expr {min($least, $arrival)}] [expr {max($most, $arrival)}] \
+    [expr {$sum + $arrival}] [expr {$count + 1}]]
+}
+puts "LATENCY BY UNIT ($report_corner, late rising edge, derates included)"
+puts [format "%-22s %6s %9s %9s %9s" unit sinks min mean max]
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] least most sum count
+  puts [format "%-22s %6d %9.1f %9.1f %9.1f" $unit $count $least [expr {$sum / $count}] $most]
+}
 
 set inputs {}
 foreach port [all_inputs] {

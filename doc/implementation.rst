@@ -196,9 +196,10 @@ Unit gate              ICGx4 SLVT, driving one BUFx24 SLVT beside it, and
                        most 20 loads within 80 um; a gate whose drivers
                        spread further gets a copy, on its clock, enable and
                        test enable, for each group of drivers within 80 um
-Leaf gate              each fine-grained gate cloned, one ICGx5 SLVT for
-                       each group of at most 24 of its flops within 36 um,
-                       all on the gate's enable and test enable
+Leaf gate              each fine-grained gate cloned, one ICGx5 for each
+                       group of at most 24 of its flops within 36 um, all
+                       on the gate's enable and test enable; SLVT, or LVT
+                       where its flops arrive early (below)
 Leaf buffer            BUFx16f SLVT for flops behind a unit gate only, and
                        for ungated flops (at most 32 within 40 um)
 =====================  ==================================================
@@ -228,6 +229,18 @@ took up to 20 loads within 300 um, and one BUFx12f drove 15 pads up to
 109 um away (135.6 ps); they now stay within 100 um, and the two single
 balance buffers that followed each group are gone, since each drew about
 7.6 uW in the idle window against 0.25 uW for a pad of 30 ps.
+
+Before the pads, the leaf gates whose flops arrive early take the LVT
+ICGx5 (``CTS_SLOW_CLONE_CELL``), which is about 10 ps slower at a leaf and
+leaks about a sixth of the SLVT gate at SS: earliest branch first, a gate
+keeps the LVT cell where its latest flop, after the swap, stays at least
+half the pad window (7.5 ps) ahead of the latest register of core_clk, so
+that the slower gate stands in for pads and no slowed branch sets the
+target. On the release's placement 498 of 527 leaf gates took it, and the
+tree's latest register, mean and skew at the tree stage stayed within 3 ps
+of the all-SLVT tree's; every copy at LVT put the latest register 10 ps
+later and failed the insertion target on the final layout (run record
+*Runs Q7 to R8*).
 
 The tree is then evened out at SS with placement parasitics. The target of
 a round is the latest register whose clock path has no pad. Going down from
@@ -382,23 +395,29 @@ cycle (1.29 mW of idle power at TT).
 
 The tree of section 4.1, with branch buffers below the root and unit gate
 copies, gives the figures below at SS, on the extracted routes (runs Q2 and
-Q3 before their ECO, R7 on its final layout, ``make check-clock-tree``).
+Q3 before their ECO, R7 and R8 on their final layouts, ``make
+check-clock-tree``). R8 has the LVT leaf gates.
 
-=========================  =========  ==========  ==========  ==========
-Quantity                   Target     Q2 routed   Q3 routed   R7 final
-=========================  =========  ==========  ==========  ==========
-Insertion delay, max       350 ps     340.0 ps    341.5 ps    337.2 ps
-Insertion delay, mean                 315.8 ps    314.5 ps    310.9 ps
-Earliest sink (an SRAM)               277.0 ps    271.1 ps    278.8 ps
-Skew                       80 ps      63.0 ps     70.4 ps     58.4 ps
-Clock-tree pin slew, max   100 ps     94.4 ps     90.9 ps     91.0 ps
-=========================  =========  ==========  ==========  ==========
+=========================  =========  ==========  ==========  ==========  ==========
+Quantity                   Target     Q2 routed   Q3 routed   R7 final    R8 final
+=========================  =========  ==========  ==========  ==========  ==========
+Insertion delay, max       350 ps     340.0 ps    341.5 ps    337.2 ps    332.8 ps
+Insertion delay, mean                 315.8 ps    314.5 ps    310.9 ps    312.3 ps
+Earliest sink                         277.0 ps    271.1 ps    278.8 ps    279.1 ps
+Skew                       80 ps      63.0 ps     70.4 ps     58.4 ps     53.7 ps
+Clock-tree pin slew, max   100 ps     94.4 ps     90.9 ps     91.0 ps     92.7 ps
+=========================  =========  ==========  ==========  ==========  ==========
+
+The earliest sink is an SRAM clock pin in Q2, Q3 and R7, and a register of
+u_stats in R8 (u_stats.row_sum[18], 0.4 ps ahead of its row-sum SRAM).
 
 At the tree stage, on the placement estimate, Q3's pads aimed at 339.2 ps
 (the latest register without a pad) and its latest register reached 353.9
 ps; the extracted routes came out about 12 ps faster, as they did for Q2.
-The latest register of R7 is u_blend.offset_capture[96], at 337.2 ps. The SRAM clock pins, which aim 20 ps
-ahead of the target, arrive at 278.8 to 314.1 ps.
+The latest register of R7 is u_blend.offset_capture[96], at 337.2 ps, and
+that of R8 u_pixel_path.row_word[29], at 332.8 ps. The SRAM clock pins,
+which aim 20 ps ahead of the target, arrive at 278.8 to 314.1 ps in R7 and
+279.5 to 318.2 ps in R8.
 
 4.4 Clock slew limit
 --------------------
@@ -466,8 +485,10 @@ about 60 ps at SS, and the rest is the wire. The worst register clock pin
 is at 66.0 ps and the worst SRAM clock pin at 98.9 ps, both at SS.
 
 The balance groups of section 4.1 stay within 100 um, and the SRAM pins have
-BUFx12f buffers. On run R7's final layout the worst pin in both modes is
-the clock pin of u_stats.u_stat_bank2.u_macro, at 91.0, 86.9 and 84.7 ps (SS, TT, FF), and no pin is over the limit.
+BUFx12f buffers. On the final layouts of runs R7 and R8 the worst pin in
+both modes is the clock pin of u_stats.u_stat_bank2.u_macro, at 91.0, 86.9
+and 84.7 ps (R7) and 92.7, 88.7 and 86.4 ps (R8) at SS, TT and FF, and no
+pin is over the limit.
 
 5 Power grid
 ============
@@ -814,16 +835,33 @@ smaller hold constraint at SS and FF (D rising: -17.0 against -8.7 ps at SS,
 -10.3 against -4.9 ps at FF), so hold can only gain, while its clock pin
 is 3% lighter. Clock gates and the clock tree keep their cells.
 
+A swap also slows the cells that it drives for paths that only pass beside
+it: the timer passes on at each cell output the slowest edge of any input,
+and the RVT twin's output edge is slower. So each swap keeps, besides the
+paths through the cell and the drivers of its inputs, the slack of the
+outputs of every cell that it drives, none of which may lose slack below the
+margin. Without this check the register swaps of run R7 cost the path from
+u_blend.offset_capture[64] to offset_sum[4][15] 2.8 ps through the side
+inputs of its adder cells, and the stage undid them all (run record *Runs
+Q7 to R8*).
+
 The margin is 5 ps, and each swap keeps 1 ps more, since the incremental
 check of a swap reads up to 0.7 ps more slack than a full update: a margin
 of 0 ps stopped the stage at -0.6 ps on R5's database, and one of 5 ps
 without the guard at +4.3 ps (run Q5). A full timing update then checks the
-result, and the stage stops with no database when setup falls below the
-lesser of the margin and its slack before, or when slew or capacitance
-violations rise. The fill is placed again, since fillers take the implant of
+result. Where setup falls below the lesser of the margin and its slack
+before, the swapped cells on the failing paths, on their nets and at the
+inputs of their cells (the side inputs and the registers' clock pins) take
+their former cells back, in rounds (FLW-0119), and where no swapped cell is
+found there the register swaps are undone as a whole, once (FLW-0121). The
+stage stops with no database when setup still falls below that, or when
+slew or capacitance violations rise. The fill is placed again, since fillers take the implant of
 their neighbours. On R5's database the RVT step alone swapped 3,688 of 6,521
-candidates, and idle leakage at SS fell from 1.249 to 0.905 mW; the figures
-of the release run are in section 4.3 and the README.
+candidates, and idle leakage at SS fell from 1.249 to 0.905 mW. In run R8
+the stage swapped 4,314 of 6,870 SLVT logic cells (3,351 to RVT, 963 to LVT)
+and 8,484 of the 8,935 registers with no fix-up round, and standard-cell
+leakage at SS fell from 0.739 to 0.315 mW; the figures of the release run
+are in section 4.3 and the README.
 
 ``flow/final.tcl`` reads the recovered database and writes the database and the DEF before extraction, which
 drops the router's patches. ``make handoff`` builds the views that SoC

@@ -12,9 +12,10 @@ floorplan. These notes give what the chip level receives from the block and
 what it must provide. Ports, registers and their behaviour are in the
 interface specification, and the function in the block specification.
 
-Release 1.1 is built by run R7 of the run table (run record *Runs Q1 to
-Q6*, section 9). Its outline and pins are those of release 1.0; its clock
-tree, clock latency, power and hand-off views are new. Each table names the
+Release 1.2 is built by run R8 of the run table (run record *Runs Q7 to
+R8*, section 5). Its outline, pins and port budgets are those of release
+1.0; its clock latency, clock to output, power and hand-off views are new
+(the registers are RVT and most leaf clock gates LVT). Each table names the
 run that it comes from.
 
 1 Outline and pins
@@ -77,29 +78,29 @@ tables for 256 cycles before STATUS.READY rises.
 The chip's clock tree balances to the insertion delay of the block, which is
 given below for the rising edge at each corner. The figures run from the
 clock pin to every register and SRAM clock pin, on the extracted
-parasitics, without derates (run R7, ``make check-views``). The port
+parasitics, without derates (run R8, ``make check-views``). The port
 budgets of section 3 count from the mean clock arrival at the registers
 alone, as the SDC's ``at_mean_arrival`` finds it on the extracted layout:
-287.2 ps (SS), 228.0 ps (TT) and 197.3 ps (FF) for core_clk and 104.2 ps
-(SS), 80.4 ps (TT) and 68.3 ps (FF) for apb_clk (run R7, one corner a
-session).
+288.4 ps (SS), 228.3 ps (TT) and 196.9 ps (FF) for core_clk and 104.0 ps
+(SS), 80.2 ps (TT) and 68.2 ps (FF) for apb_clk (run R8, one corner a
+session, ``make boundary-report``).
 
 ==========  ======  ===========  ===========  ===========  ===========
 Clock       Corner  Minimum      Mean         Maximum      Spread
 ==========  ======  ===========  ===========  ===========  ===========
-core_clk    SS      255.6 ps     286.1 ps     311.2 ps     55.6 ps
-core_clk    TT      203.4 ps     228.0 ps     247.4 ps     44.0 ps
-core_clk    FF      176.2 ps     198.0 ps     215.9 ps     39.7 ps
-apb_clk     SS      94.6 ps      97.0 ps      98.6 ps      4.0 ps
-apb_clk     TT      73.5 ps      75.9 ps      77.7 ps      4.2 ps
-apb_clk     FF      61.9 ps      65.3 ps      67.2 ps      5.3 ps
+core_clk    SS      255.8 ps     287.4 ps     307.0 ps     51.2 ps
+core_clk    TT      205.7 ps     228.4 ps     244.6 ps     38.9 ps
+core_clk    FF      178.8 ps     197.7 ps     213.1 ps     34.3 ps
+apb_clk     SS      94.5 ps      96.8 ps      98.7 ps      4.2 ps
+apb_clk     TT      73.4 ps      75.8 ps      77.7 ps      4.3 ps
+apb_clk     FF      61.9 ps      65.2 ps      67.2 ps      5.3 ps
 ==========  ======  ===========  ===========  ===========  ===========
 
 core_clk reaches 8,869 sinks, ten of them SRAM clock pins, and apb_clk 76.
-With the SDC's 5% derates the latest core_clk register arrives at 337.2 ps
-at SS and the skew is 58.4 ps (run R7, ``make check-clock-tree``), within
+With the SDC's 5% derates the latest core_clk register arrives at 332.8 ps
+at SS and the skew is 53.7 ps (run R8, ``make check-clock-tree``), within
 the block's targets of 350 ps and 80 ps. The SRAM clock pins aim 20 ps
-ahead of the registers and arrive at 278.8 to 314.1 ps with the derates.
+ahead of the registers and arrive at 279.5 to 318.2 ps with the derates.
 
 3 Timing at the boundary
 ========================
@@ -147,23 +148,27 @@ SS on s_axis_tdata[18]), which a chip timer that adds its own driver counts
 twice. Each output has a single clock-to-output figure in
 the model, the late one. A hold check at the chip on a path that starts at a
 block output must take the early figure below instead, which is smaller at
-every corner (run R7, ``make check-views``, 4 fF load, flat timing of the
+every corner (run R8, ``make check-views``, 4 fF load, flat timing of the
 final netlist without derates).
 
 ==================  ===========  ===========  ===========  ==================
 Outputs             SS           TT           FF           Model, SS to FF
 ==================  ===========  ===========  ===========  ==================
-s_axis_tready       485.5 ps     365.7 ps     299.1 ps     608.6 to 360.5 ps
-m_axis\_*           369.2 ps     284.2 ps     238.4 ps     389.9 to 250.8 ps
-apb_p*              203.7 ps     148.6 ps     118.0 ps     212.4 to 122.3 ps
-irq_frame_done      192.6 ps     139.1 ps     110.2 ps     202.8 to 114.9 ps
-scan_out            225.4 ps     163.4 ps     128.3 ps     232.2 to 132.0 ps
+s_axis_tready       497.9 ps     377.3 ps     310.4 ps     647.6 to 381.3 ps
+m_axis\_*           411.5 ps     311.3 ps     257.4 ps     434.4 to 270.8 ps
+apb_p*              225.4 ps     161.3 ps     125.9 ps     235.6 to 130.7 ps
+irq_frame_done      211.2 ps     150.8 ps     116.9 ps     222.2 to 122.0 ps
+scan_out            257.5 ps     181.0 ps     138.9 ps     265.3 to 142.8 ps
 ==================  ===========  ===========  ===========  ==================
 
 The table gives the smallest early clock to output of each group, and the
 last column the smallest clock to output that the model gives for that
-group. The early figure of s_axis_tready is 123.1 ps below the model's at SS
-and that of m_axis_tvalid 55.9 ps.
+group. The early figure of s_axis_tready is 149.8 ps below the model's at SS
+and that of m_axis_tvalid 91.9 ps. The RVT registers of release 1.2 give
+every output a later clock to output than release 1.1 (m_axis\_* 411.5
+against 369.2 ps early at SS); the outputs keep at least 133.4 ps of setup
+slack at SS against their budgets, and 43.5 ps of hold slack at FF
+(``make boundary-report``).
 
 4 Supply grid and routing
 =========================
@@ -216,15 +221,15 @@ M9          supply pins, 21.6 um                    blocked, supply pins
 
 The sign-off power and IR-drop figures are taken on the workload run of the
 testbench (98.2 us) at TT in the functional mode, with the extracted
-parasitics (run R7). The SRAMs have no power view beyond their Liberty, so
+parasitics (run R8). The SRAMs have no power view beyond their Liberty, so
 each SRAM instance counts its Liberty power from the workload plus the
 specification's allowance, and both figures are estimates.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Total power, workload (run R7)            79.25 mW
-Standard cells                            4.92 mW
+Total power, workload (run R8)            79.10 mW
+Standard cells                            4.77 mW
 SRAMs by Liberty, ten instances           28.33 mW
 SRAM allowance                            46.0 mW: 4 mW for each of the
                                           four 256x64 and three 64x256,
@@ -241,22 +246,22 @@ the workload, on the final netlist and its extracted parasitics, for the
 standard cells only. They are judged at SS (0.63 V, 100 C), the corner of
 the targets, and given at TT beside. The gated-flop share counts the flops
 whose clock pin leads back to a clock-gate output in the final database
-(run R7, ``make targets``).
+(run R8, ``make targets``).
 
 =========================================  ==========  ==========  ==========
-Figure (run R7)                            SS          TT          Target
+Figure (run R8)                            SS          TT          Target
 =========================================  ==========  ==========  ==========
-Idle power (clock running, no frame)       1.543 mW    0.896 mW
-Streaming power (solver idle)              4.657 mW    4.666 mW
-Solve power                                9.980 mW    11.366 mW
-Idle over solve                            15.46%      7.88%       <= 14%
-Streaming over solve                       46.66%      41.05%      <= 50%
+Idle power (clock running, no frame)       1.190 mW    0.836 mW
+Streaming power (solver idle)              4.128 mW    4.487 mW
+Solve power                                9.459 mW    11.206 mW
+Idle over solve                            12.58%      7.46%       <= 14%
+Streaming over solve                       43.64%      40.04%      <= 50%
 Flops behind clock gates                   99.41%                  >= 90%
 =========================================  ==========  ==========  ==========
 
-The idle ratio misses its target at SS, where leakage is about seven times
-that at TT, and stands open; its causes are in the run records *Power ratios
-at the targets' corner* and *Runs Q1 to Q6*.
+Both ratios meet their targets at SS, where leakage is about seven times
+that at TT. Leakage is about four tenths of the idle power at SS; the rest
+is the always-on part of the clock tree (run record *Runs Q7 to R8*).
 
 6 Hand-off views
 ================

@@ -456,3 +456,19 @@ insertion delay (337.2 ps), skew (58.4 ps) and clock-path slew (91.0 ps) meet th
 targets. The idle power ratio at SS (15.46% of the solve power against 14%)
 is missed and stands open in ``signoff/pending``; the README lists the open
 items.
+
+17 Release 1.2
+==============
+
+Release 1.2 is commit e83767b, built by run R8 from a clean clone with an
+empty build folder (run record *Runs Q7 to R8*). The RTL is that of the
+freeze. The leakage recovery checks the cells beside each swap, so that the
+registers keep their RVT twins, and the leaf gates whose registers arrive
+early take the LVT ICGx5 in place of pads. ``make signoff`` ends with every
+check passed: the sign-off command's recording run says SIGNOFF PASS (29
+checks passed, 5 not applicable), its release run says SIGNOFF PASS (30
+checks passed, 4 not applicable), and every project
+check passes, among them core_clk insertion delay (332.8 ps), skew
+(53.7 ps), clock-path slew (92.7 ps) and both power ratios at SS (idle
+12.58% and streaming 43.64% of the solve power). ``signoff/pending`` is
+empty; the README lists the known weaknesses.

@@ -459,6 +459,51 @@ core area, and the cell count is of placed cells without taps.
      - 52,384
      - `tree-branches.rst`_
 
+   * - Q7
+     - R7's placement; every leaf gate at LVT (CTS_CLONE_CELL), recovery of 4a71b21
+     - final; insertion 355.8 ps (over 350), skew 60.0 ps; idle 12.89% of solve at SS
+     - +0.9
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 53,856
+     - `idle-power.rst`_
+   * - Q8
+     - R7's ECO database, recovery of 4a71b21 (side inputs checked)
+     - final; 8,386 registers at RVT; idle 13.98% of solve at SS
+     - +4.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 52,384
+     - `idle-power.rst`_
+   * - Q9
+     - R7's placement, early leaf gates at LVT (CTS_SLOW_CLONE_CELL)
+     - tree stage; 498 of 527 leaf gates at LVT; 354.7 ps, 56.7 ps (placement estimate)
+     - +3.6
+     - 0
+     - +6.2 (FF)
+     - not run
+     - not run
+     - 34,333
+     - not counted
+     - `idle-power.rst`_
+   * - R8
+     - e83767b (release 1.2), from an empty build
+     - whole flow, make signoff and make release: sign-off record and release runs SIGNOFF PASS, every project check passes; idle 12.58% of solve at SS
+     - +6.0
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,974
+     - `idle-power.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
@@ -467,3 +512,4 @@ core area, and the cell count is of placed cells without taps.
 .. _eco-fix.rst: eco-fix.rst
 .. _release-1.0.rst: release-1.0.rst
 .. _tree-branches.rst: tree-branches.rst
+.. _idle-power.rst: idle-power.rst

@@ -131,3 +131,13 @@ becomes an enable flop with the reset in its load condition before
 from 314 to 40. The LVT step of the leakage recovery, the register recovery
 and the tree of release 1.1, with their power figures, are in the run
 record *Runs Q1 to Q6*.
+
+6 Release 1.2
+=============
+
+The register recovery now holds (its loss in R7 came through the side
+inputs of the cells that the swapped registers drive), and the early leaf
+gates take LVT in place of pads. Run R8's idle power at SS is 12.58% of its
+solve power and its streaming power 43.64%; both targets are met. The
+causes, the trials and the figures by class are in the run record *Runs Q7
+to R8*.

@@ -339,8 +339,10 @@ share and scan shift through all 16 chains. The excerpts are in
 
 - The idle power ratio at SS is missed (15.46% in R7, best 14.94% in Q5).
 - The register recovery lost 2.7 ps on a path with no swapped cell on it,
-  its nets or its capturing register's clock net (R7); the cause is not
-  traced, and the stage undoes the register swaps as a whole there.
+  its nets or its capturing register's clock net (R7), and the stage undid
+  the register swaps as a whole there. The cause was traced after release
+  1.1: the swapped registers drove side inputs of the path's cells (run
+  record *Runs Q7 to R8*, section 2).
 - Run Q4's ECO route stopped at 1,071 violations that routing their nets
   again did not move; the cause is not found. R7 needs no ECO change.
 - R7 was not rebuilt from an empty build at its last flow commit; its

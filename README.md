@@ -10,81 +10,69 @@ per-pixel residuals at two pixels a cycle. The block is one flat level,
 `pertuis_nuc`, hardened in ASAP7 at 1.0 GHz with ten SRAM macros, by a Yosys
 and OpenROAD Tcl flow driven by make.
 
-![Release 1.1, run R7: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r7.png)
+![Release 1.2, run R8: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r8.png)
 
-**Release 1.1 is commit 1a05a41, built by run R7. The sign-off command's
-recording run ends with SIGNOFF PASS (29 checks passed, 5 not applicable) and its release run with
-SIGNOFF PASS (30 checks passed, 4 not applicable). One of the project's own targets is missed, so the block is
-not signed off against every target:** the idle power ratio at SS (15.46%
-against 14%). It stands in `signoff/pending` with what limits it. The
-core_clk tree now meets its insertion delay (337.2 ps against 350 ps), skew
-(58.4 ps against 80 ps) and clock-path slew (91.0 ps against 100 ps) targets,
-which release 1.0 missed. The RTL is frozen (commit 20244ec; block
-specification, section 14) and has not changed; the outline is fixed: core
-219.240 x 156.600 um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at
-53.00% starting utilization.
+**Release 1.2 is commit e83767b, built by run R8 from a clean clone with an
+empty build folder. Its `make signoff` ends with every check passed: the
+sign-off command's recording run says SIGNOFF PASS (29 checks passed, 5 not
+applicable), and every project check passes, the idle power ratio at SS
+among them (12.58% against 14%). Its release run (`make release`) says
+SIGNOFF PASS (30 checks passed, 4 not applicable; the record check finds
+23 of 23 figures within their tolerance of R8's record). `signoff/pending`
+is empty.** The RTL is frozen
+(commit 20244ec; block specification, section 14) and has not changed; the
+outline is fixed: core 219.240 x 156.600 um, die 223.560 x 160.920 um
+(35,975.3 um2), 1.4:1 at 53.00% starting utilization.
 
-R7 ran `make gds handoff` from a clean clone of commit 4745ad3 with an empty
-build folder, on 8 threads. Its recovery stage stopped once (FLW-0111) and
-its first sign-off run failed on setup at one input path; the clone was
-moved on to the commits that fixed each (9083e63 and d484d1e, the recovery;
-38583c3 and 4c1ccb8, the constraints read after the extraction in the ECO,
-recovery and final stages), and make went on from the stage that had
-changed: its content stamps kept every stage before it. R7 was not rebuilt
-from an empty build at 4c1ccb8. The views were then committed (1a05a41),
-and `make signoff` and `make release` ran on the same build at 1a05a41.
-`make signoff` fails, on the idle power ratio alone. The run record *Runs
-Q1 to Q6* gives the causes, the experiments and the figures by run.
+R8 ran `make gds handoff` from a clean clone of commit 4a71b21 with an empty
+build folder, on 8 threads; its views were then committed (e83767b, which
+also holds the boundary report), and `make signoff` and `make release` ran
+on the same build at e83767b. No stage ran again there, since the later
+commits change no stage's input. Two changes since
+release 1.1 took the idle ratio from 15.46% to 12.58%: the leakage recovery
+now checks the cells beside each swap, so that the registers keep their RVT
+twins (8,484 of 8,935), and the leaf gates whose registers arrive early take
+the LVT ICGx5 in place of pads (498 of 531). The run record *Runs Q7 to R8*
+gives the causes, the trials and the figures.
 
 ## Targets
 
-The figures come from run R7 (`runs/signoff.csv`, written by its recording
+The figures come from run R8 (`runs/signoff.csv`, written by its recording
 run, and the project checks of its `make signoff`) unless another run is
 named. The block is one flat level, so its flat timing is the sign-off
 timing itself and no separate flat-timing check exists.
 
-| Target | Limit | Measured (R7) | Status |
+| Target | Limit | Measured (R8) | Status |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +4.7 / +161.8 / +245.8 ps | met |
-| Setup, shift, SS / TT / FF | >= 0 ps | +675.4 / +786.3 / +847.9 ps | met |
-| Hold, both modes, SS / TT / FF | >= 0 ps | +14.4 / +12.0 / +5.5 ps | met |
-| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +9.2 ps from inputs (apb_clk; +13.3 ps on core_clk), +37.0 ps to outputs (extracted, FF alone, own STA session) | met |
-| core_clk insertion delay, SS | <= 350 ps | 337.2 ps | met |
-| core_clk skew, SS | <= 80 ps | 58.4 ps | met |
-| Clock-path slew, every corner and mode | <= 100 ps | 91.0 ps SS, 86.9 ps TT, 84.7 ps FF (an SRAM clock pin) | met |
-| SLVT share of cells | <= 25% | 6.00% (taps and fill excluded) | met |
-| Idle / solve standard-cell power, SS | <= 14% | 15.46% (TT 7.88%); best 14.94% in run Q5 | open |
-| Streaming / solve standard-cell power, SS | <= 50% | 46.66% (TT 41.05%) | met |
+| Setup, func, SS / TT / FF | >= 0 ps | +6.0 / +159.1 / +241.8 ps | met |
+| Setup, shift, SS / TT / FF | >= 0 ps | +604.2 / +739.3 / +812.3 ps | met |
+| Hold, both modes, SS / TT / FF | >= 0 ps | +25.6 / +17.0 / +7.5 ps | met |
+| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +7.5 ps from inputs (scan_in[15] on apb_clk; +10.2 ps on core_clk), +43.5 ps to outputs (`make boundary-report`) | met |
+| core_clk insertion delay, SS | <= 350 ps | 332.8 ps | met |
+| core_clk skew, SS | <= 80 ps | 53.7 ps | met |
+| Clock-path slew, every corner and mode | <= 100 ps | 92.7 ps SS, 88.7 ps TT, 86.4 ps FF (an SRAM clock pin) | met |
+| SLVT share of cells | <= 25% | 4.93% (taps and fill excluded) | met |
+| Idle / solve standard-cell power, SS | <= 14% | 12.58% (TT 7.46%) | met |
+| Streaming / solve standard-cell power, SS | <= 50% | 43.64% (TT 40.04%) | met |
 | Flops behind clock gates | >= 90% | 99.41% | met |
 | Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | met |
 | Starting utilization | 53% | 53.00% | met |
 | Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | met |
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | met on RTL (block specification, section 8.1) |
-| Placed cells | about 50,000 | 52,384 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
+| Placed cells | about 50,000 | 52,974 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
 
-Sign-off command on R7 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.25 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the built ones) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within 2% of R7's own record). The project's checks on R7's final layout: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains and the streaming power ratio at SS pass; the idle power ratio at SS fails.
+Sign-off command on R8 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.10 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the built ones) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within their tolerance of R8's own record). The project's checks on R8's final layout all pass: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains, and both power ratios at SS.
 
 ### Open items and known weaknesses
 
-- Idle power at SS, 15.46% of the solve power against 14%. Three fixes were
-  applied: synthesis now gates the 321 registers of the control and the APB
-  bridge whose reset overrode their load (flops on the ungated clock: 314 to
-  40), leakage recovery takes LVT where RVT fails, and the tree lost its
-  single balance buffers. What is left is mostly leakage at 100 C (LVT
-  registers about 237 uW, SLVT logic about 197 uW, SLVT clock gates about
-  168 uW) and the always-on tree (SRAM, root, branch, trunk, balance and leaf
-  buffers, about 0.6 mW). Recovering the registers to RVT cut leakage from
-  0.875 to 0.451 mW on run Q5's layout (14.94%), but on R7's layout the full
-  timing update after the swaps read +2.0 ps against +4.7 ps before, with no
-  swapped cell on the failing path, its nets or the capturing register's
-  clock net, so the stage undid every register swap (FLW-0121). The cause of
-  that loss is not found. Clock gates at LVT (about -140 uW, +9 ps on every
-  gated branch) and clock gating of the SRAMs (an RTL change) are the next
-  levers; neither was run.
+- Margins. Setup at SS is +6.0 ps, and hold at FF +7.5 ps inside the block
+  and from the inputs; flat timing at the chip usually reads hold a few ps
+  worse than the block alone. The insertion delay keeps 17.2 ps and the
+  idle ratio 1.42 points below their targets.
 - Run Q4's ECO route stopped at 1,071 violations that did not move when
   their nets were routed again; the stage now stops on them (FLW-0116) where
-  it used to pass them on. R7's layout needs no cells from the ECO.
-- +14.4 / +12.0 / +5.5 ps_ITEM
+  it used to pass them on. The cause is not found. R8's layout needs no
+  cells from the ECO.
 - Mutant 98 (`pixel_valid` stuck at 1 in the load of `hold_last`) survives
   the bench. `make formal` proves it changes no output under the control's
   one-pass-at-a-time rule, which is assumed and not proved; as a free
@@ -94,12 +82,15 @@ Sign-off command on R7 (recording run): lock, size, design, bench (16 items), co
   stream and black boxes in LVS. The DRC figure covers the windows that the
   command samples, not the whole die. Power and IR figures rest on the SRAMs'
   Liberty power and the limit file's macro power.
-- The Liberty models hold only the late clock to output, up to 123 ps more
-  than the early figure (run R7), so a chip timer that reads only the models is
-  optimistic for hold at the block's outputs (integration notes, section 4).
+- The Liberty models hold only the late clock to output, up to 149.8 ps more
+  than the early figure (s_axis_tready at SS, run R8), so a chip timer that
+  reads only the models is optimistic for hold at the block's outputs
+  (integration notes, section 3).
 - The final timing figures of runs Q2 to Q6 were taken with the constraints
   read before the extraction, which is optimistic on port paths by up to
   13.3 ps (run record *Runs Q1 to Q6*, section 6).
+- The clock-tree figures by unit, the port means and the port hold margins
+  come from `make boundary-report`, which reports and judges nothing.
 
 ## Hand-off
 
@@ -138,9 +129,12 @@ skew and clock slew at every corner and mode (`check-clock-tree`), the
 views (`check-views`) and `make targets` (SLVT share, gated-flop share, scan
 shift through every chain, power ratios at SS with TT beside). It runs every
 check past a failure and fails if any failed. `make release` applies the
-release bars to the built layout. From a clean checkout on 8 threads the
-flow, the views and the project checks took about 80 minutes in run R6, and
-each sign-off run about 30 minutes. `STAGE=place` runs the target checks on the placed
+release bars to the built layout. `make boundary-report` prints the mean
+clock arrival, the clock arrival by unit and the worst port hold paths of
+the final layout at SS, TT and FF, for the integration notes. From a clean
+checkout on 8 threads the flow to GDS and the views took about 60 minutes
+in run R8, the recording sign-off run about 27 minutes and the project
+checks about 20 more. `STAGE=place` runs the target checks on the placed
 database.
 
 ## Required tools

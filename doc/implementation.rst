@@ -231,16 +231,19 @@ balance buffers that followed each group are gone, since each drew about
 7.6 uW in the idle window against 0.25 uW for a pad of 30 ps.
 
 Before the pads, the leaf gates whose flops arrive early take the LVT
-ICGx5 (``CTS_SLOW_CLONE_CELL``), which is about 10 ps slower at a leaf and
-leaks about a sixth of the SLVT gate at SS: earliest branch first, a gate
-keeps the LVT cell where its latest flop, after the swap, stays at least
-half the pad window (7.5 ps) ahead of the latest register of core_clk, so
-that the slower gate stands in for pads and no slowed branch sets the
-target. On the release's placement 498 of 527 leaf gates took it, and the
+ICGx5 (``CTS_SLOW_CLONE_CELL``), which is about 5 to 6 ps slower at a leaf
+(SS, placement estimate) and leaks about a sixth of the SLVT gate at SS:
+earliest branch first, a gate keeps the LVT cell where its latest flop,
+after the swap, stays at least half the pad window (7.5 ps) ahead of the
+latest register of core_clk, so that the slower gate stands in for pads and
+no slowed branch sets the target. The check after each swap reads the
+gate's registers without the parasitics of the gate's own nets, which the
+swap drops, and so is looser than that rule (run record *Runs Q7 to R8*,
+section 4); the pad rounds that follow work on a fresh estimate. On the release's placement 498 of 527 leaf gates took it, and the
 tree's latest register, mean and skew at the tree stage stayed within 3 ps
-of the all-SLVT tree's; every copy at LVT put the latest register 10 ps
-later and failed the insertion target on the final layout (run record
-*Runs Q7 to R8*).
+of the all-SLVT tree's; every copy at LVT put the latest register 10.3 ps
+later at the tree stage and failed the insertion target on the final
+layout (run record *Runs Q7 to R8*).
 
 The tree is then evened out at SS with placement parasitics. The target of
 a round is the latest register whose clock path has no pad. Going down from

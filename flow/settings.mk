@@ -170,8 +170,8 @@ CTS_CLONE_CELL       := ICGx5_ASAP7_75t_SL
 # in place of pads (empty: none). In run R7 the 531 SLVT copies leaked 168 uW
 # of the 1,543 uW of standard-cell power in the idle window at SS, about
 # 317 nW each, and an LVT copy leaks about a sixth of that. Every copy at
-# LVT (run Q7) added about 10 ps to every gated branch and raised the
-# latest register at the tree stage from 353.9 to 364.2 ps.
+# LVT (run Q7) moved the tree's mean at the tree stage from 332.6 to
+# 341.3 ps and its latest register from 353.9 to 364.2 ps.
 CTS_SLOW_CLONE_CELL  := ICGx5_ASAP7_75t_L
 CTS_GATE_DRIVER      := BUFx24_ASAP7_75t_SL
 CTS_GATE_DIRECT      := 0

@@ -118,8 +118,9 @@ Run Q7 built the tree with every copy at LVT (``CTS_CLONE_CELL``) and ran to
 the final layout with the recovery of section 3. Its pads aimed at 349.7 ps
 at the tree stage against R7's 339.2 ps, its setup after the ECO was
 +0.4 ps, and on the final layout its latest register was at 355.8 ps
-(u_blend.offset_new[0][6]), over the 350 ps target: an LVT copy is about
-10 ps slower, and the latest branch took that too. Its idle power at SS was
+(u_blend.offset_new[0][6]), over the 350 ps target: every branch, the
+latest too, took the slower copy, and the tree's mean at the tree stage
+moved from 332.6 to 341.3 ps. Its idle power at SS was
 1.235 mW, 12.89% of its 9.578 mW solve power (TT 7.62%), with skew 60.0 ps,
 setup +0.9 ps at SS and hold +7.6 ps at FF (flow's final timing).
 
@@ -135,12 +136,17 @@ by the gate where they were padded before.
 
    core_clk   slow gates: 498 of 527 leaf gates to ICGx5_ASAP7_75t_L, target 345.2 ps, limit 337.7 ps, latest 339.4 ps after (parasitics -placement)
 
-The figure after the swaps (339.4 ps) is the stage's incremental reading
-in the same timing session; the first pad round, on a fresh placement
-estimate, found the latest register at 345.9 ps, 0.7 ps later than before
-the swaps, and aimed its pads there. The cause of the difference between
-the two readings was not traced. The pad rounds then even the tree out as
-before.
+The figure after the swaps (339.4 ps) is read without part of the wires:
+a master swap drops the estimated parasitics of the gate's own nets, and
+the stage does not estimate them again, so the check after each swap reads
+the gate's registers early. On R8's tree database a leaf gate swapped in a
+probe read 0.8 to 9.3 ps earlier after a swap and a swap back, and its own
+figure again after a fresh estimate; on fresh estimates the LVT gate was
+4.8 to 6.2 ps slower than the SLVT one at the four gates probed. The first
+pad round, on a fresh estimate, found the latest register at 345.9 ps,
+0.7 ps later than before the swaps, and aimed its pads there; the pad
+rounds then even the tree out as before. The check is thus looser than the
+rule that it states; it should estimate the parasitics after each swap.
 
 =============================  ==========  ==========  ==========
 Tree stage, placement          R7          Q7          Q9
@@ -278,6 +284,9 @@ u_weight                1,250  290.9    308.3    322.8
 
 - Run Q4's ECO route stopped at 1,071 violations that routing their nets
   again did not move; the cause is not found. R8 needs no ECO change.
+- The tree stage's check of each LVT leaf gate reads its registers without
+  the parasitics of the gate's nets (section 4); it should estimate them
+  again after each swap.
 - The idle ratio keeps 1.42 points below its target, with leakage about
   four tenths of the idle power; the always-on tree (about 0.67 mW in the
   idle window) is the next lever, by clock gating of the SRAMs, which is an

@@ -25,10 +25,10 @@ outline is fixed: core 219.240 x 156.600 um, die 223.560 x 160.920 um
 (35,975.3 um2), 1.4:1 at 53.00% starting utilization.
 
 R8 ran `make gds handoff` from a clean clone of commit 4a71b21 with an empty
-build folder, on 8 threads; its views were then committed (e83767b, which
-also holds the boundary report), and `make signoff` and `make release` ran
-on the same build at e83767b. No stage ran again there, since the later
-commits change no stage's input. Two changes since
+build folder, on 8 threads; its views were then committed (e83767b), and
+`make signoff` and `make release` ran on the same build at e83767b, and
+`make boundary-report` at 44f24ad. No stage ran again there, since the
+later commits change no stage's input. Two changes since
 release 1.1 took the idle ratio from 15.46% to 12.58%: the leakage recovery
 now checks the cells beside each swap, so that the registers keep their RVT
 twins (8,484 of 8,935), and the leaf gates whose registers arrive early take
@@ -91,6 +91,13 @@ Sign-off command on R8 (recording run): lock, size, design, bench (16 items), co
   13.3 ps (run record *Runs Q1 to Q6*, section 6).
 - The clock-tree figures by unit, the port means and the port hold margins
   come from `make boundary-report`, which reports and judges nothing.
+- The tree stage's check of each LVT leaf gate reads the arrivals of its
+  registers without the estimated wire parasitics of the gate's own nets,
+  which a master swap drops, so it reads them up to 9.3 ps early; a fresh
+  estimate after the swaps put the latest register at 345.9 ps against
+  345.2 ps before them. The check should estimate the parasitics again
+  after each swap; release 1.2 does not. The pad rounds work on fresh
+  estimates, and the final layout meets the targets on its own figures.
 
 ## Hand-off
 

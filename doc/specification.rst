@@ -470,5 +470,8 @@ checks passed, 5 not applicable), its release run says SIGNOFF PASS (30
 checks passed, 4 not applicable), and every project
 check passes, among them core_clk insertion delay (332.8 ps), skew
 (53.7 ps), clock-path slew (92.7 ps) and both power ratios at SS (idle
-12.58% and streaming 43.64% of the solve power). ``signoff/pending`` is
-empty; the README lists the known weaknesses.
+12.58% and streaming 43.64% of the solve power). A second build from an
+empty folder (run R9) made a slightly different layout, whose models are
+not the committed ones, so its sign-off run failed the rebuilt check; that
+item stands in ``signoff/pending``, and the README lists the known
+weaknesses.

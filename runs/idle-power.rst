@@ -291,3 +291,48 @@ u_weight                1,250  290.9    308.3    322.8
   four tenths of the idle power; the always-on tree (about 0.67 mW in the
   idle window) is the next lever, by clock gating of the SRAMs, which is an
   RTL change.
+
+7 Run R9: a second build from an empty folder
+=============================================
+
+R9 ran ``make signoff`` on 8 threads from a clean clone of cc12f29 (the
+flow of 4a71b21, the views of R8) with an empty build folder, to see the
+release made again in one command. Its synthesized netlist, placed
+database, tree database before repair, tree report, scan chain record and
+tree-stage log came out equal to R8's, but the tree stage's database did
+not: the last ``optimize_mirroring`` of the stage ended at 409,256.3 um of
+wire length against R8's 409,256.6 um, from logs that are otherwise equal.
+From there the two layouts differ: R9's ECO added one cell (R8's none),
+and its flow timing after the ECO read +3.9 ps of setup at SS against
++7.5 ps. The same step, run three times in separate sessions on R8's placed
+database, gave the same result each time, so the cause of the difference
+is not found.
+
+.. code-block:: text
+
+   signoff run signoff/pertuis_nuc.toml -j 8 --record --out build/signoff/pertuis_nuc
+   FAIL  rebuilt      1 of 4 items passed, 0 s
+   SIGNOFF FAIL pertuis_nuc (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+   views/pertuis_nuc.lef     pass equals build/handoff/pertuis_nuc.lef
+   views/pertuis_nuc_ss.lib  fail 370 entries differ (apb_penable rise constraint -47.54 against -49.96 ps, ...)
+   views/pertuis_nuc_tt.lib  fail 330 entries differ
+   views/pertuis_nuc_ff.lib  fail 309 entries differ
+
+R9's layout passes every check of the sign-off command but ``rebuilt``:
+its LEF abstract equals the committed one, and its three Liberty models do
+not, since the committed views are R8's; the arcs of the ports moved by up
+to a few ps, which near-zero arcs make large in proportion. R9's sign-off
+figures: setup +4.2 / +159.7 / +238.2 ps (func, SS / TT / FF), +588.8 ps
+(shift, SS), hold +22.2 / +13.3 / +5.4 ps, power 79.11 mW, IR drop 1.80%,
+53,095 placed cells. Every project check of R9's ``make signoff`` passed:
+insertion delay 334.9 ps, mean 313.7 ps, skew 57.8 ps, clock slew at most
+94.3 ps, the views against R9's own block, SLVT share 4.89%, gated flops
+99.41%, scan shift, idle/solve at SS 12.61% (TT 7.50%) and streaming/solve
+43.73% (TT 40.13%); ``make signoff`` exited with an error on the rebuilt
+check alone.
+
+So ``make signoff`` from an empty build does not reproduce the committed
+views: the flow is not repeatable from the tree stage on. Release 1.2
+stands on R8, whose ``make signoff`` ran on the build that made its
+committed views.

@@ -497,12 +497,24 @@ core area, and the cell count is of placed cells without taps.
      - whole flow, make signoff and make release: sign-off record and release runs SIGNOFF PASS, every project check passes; idle 12.58% of solve at SS
      - +6.0
      - 0
-     - +7.3 (FF)
+     - +7.5 (FF)
      - 0
      - 0 (router), deck passes
      - 34,333
      - 52,974
      - `idle-power.rst`_
+   * - R9
+     - cc12f29 (R8's flow and views), make signoff from an empty build
+     - whole flow and make signoff: SIGNOFF FAIL on rebuilt alone (models differ from R8's committed views); every project check passes; idle 12.61% of solve at SS
+     - +4.2
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 53,095
+     - `idle-power.rst`_
+
 
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst

@@ -18,8 +18,10 @@ sign-off command's recording run says SIGNOFF PASS (29 checks passed, 5 not
 applicable), and every project check passes, the idle power ratio at SS
 among them (12.58% against 14%). Its release run (`make release`) says
 SIGNOFF PASS (30 checks passed, 4 not applicable; the record check finds
-23 of 23 figures within their tolerance of R8's record). `signoff/pending`
-is empty.** The RTL is frozen
+23 of 23 figures within their tolerance of R8's record).** One item stands
+in `signoff/pending`: a second build from an empty folder (run R9, `make
+signoff` in one command) does not reproduce the committed views, because
+the flow is not repeatable from the clock-tree stage on. The RTL is frozen
 (commit 20244ec; block specification, section 14) and has not changed; the
 outline is fixed: core 219.240 x 156.600 um, die 223.560 x 160.920 um
 (35,975.3 um2), 1.4:1 at 53.00% starting utilization.
@@ -34,6 +36,17 @@ now checks the cells beside each swap, so that the registers keep their RVT
 twins (8,484 of 8,935), and the leaf gates whose registers arrive early take
 the LVT ICGx5 in place of pads (498 of 531). The run record *Runs Q7 to R8*
 gives the causes, the trials and the figures.
+
+Run R9 then ran `make signoff` from a clean clone of cc12f29 (R8's flow and
+views) with an empty build folder. Its netlist, placement and clock tree
+before repair equal R8's, but the tree stage's last mirroring step came out
+0.3 um of wire length apart, and the layouts differ from there. R9's sign-off run passes every check
+but `rebuilt` (SIGNOFF FAIL: 28 passed, failed: rebuilt), whose three
+Liberty models differ from the committed ones (R8's); every project check
+passes on R9's layout too (insertion 334.9 ps, skew 57.8 ps, idle/solve at
+SS 12.61%, setup +4.2 ps at SS, hold +5.4 ps at FF), and `make signoff`
+exits with an error on the rebuilt check alone (run record *Runs Q7 to R8*,
+section 7).
 
 ## Targets
 
@@ -65,6 +78,13 @@ Sign-off command on R8 (recording run): lock, size, design, bench (16 items), co
 
 ### Open items and known weaknesses
 
+- Repeatability: two builds from an empty folder at the same flow (R8 and
+  R9) part at the `optimize_mirroring` step of the clock-tree stage, whose
+  result differed by 0.3 um of wire length from equal inputs and equal
+  logs; the same step gave equal results three times on R8's placed
+  database. So `make signoff` from an empty build makes a layout whose
+  models are not the committed ones, and the sign-off command's rebuilt
+  check fails there (R9). The cause is not found.
 - Margins. Setup at SS is +6.0 ps, and hold at FF +7.5 ps inside the block
   and from the inputs; flat timing at the chip usually reads hold a few ps
   worse than the block alone. The insertion delay keeps 17.2 ps and the

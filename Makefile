@@ -130,7 +130,7 @@ $(GRID_DB): $(STAMP_DIR)/grid.md5
 PLACE_SETTINGS := $(PLATFORM_SETTINGS) $(PIN_SETTINGS) DONT_USE_CELLS PLACE_DONT_USE SCAN_CHAINS \
                   SCAN_APB_CHAIN SCAN_OUT_BUFFER PLACE_DENSITY PLACE_ROUTABILITY SLEW_MARGIN \
                   CAP_MARGIN PLACE_REPAIR_TIMING PLACE_REPAIR_PASSES IMAGE_RESOLUTION
-$(eval $(call stamp,place,$(GRID_DB) $(SDC_FUNC) flow/place.tcl flow/stitch.tcl flow/pins.tcl flow/platform.tcl,$(PLACE_SETTINGS)))
+$(eval $(call stamp,place,$(GRID_DB) $(SDC_FUNC) flow/place.tcl flow/mirror.tcl flow/mirror_session.tcl flow/stitch.tcl flow/pins.tcl flow/platform.tcl,$(PLACE_SETTINGS)))
 
 $(PLACE_DB): $(STAMP_DIR)/place.md5
 	@mkdir -p $(@D)
@@ -145,7 +145,7 @@ CTS_VARIABLES := $(sort $(filter-out CTS_SETTINGS CTS_VARIABLES,$(filter CTS_%,$
 CTS_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE SLEW_MARGIN \
                 CAP_MARGIN IMAGE_RESOLUTION $(CTS_VARIABLES) \
                 SCAN_CHAINS SCAN_APB_CHAIN RESTITCH_BIN
-$(eval $(call stamp,cts,$(PLACE_DB) $(SDC_FUNC) flow/cts.tcl flow/clock_tree.tcl flow/restitch.tcl flow/corners.tcl flow/platform.tcl,$(CTS_SETTINGS)))
+$(eval $(call stamp,cts,$(PLACE_DB) $(SDC_FUNC) flow/cts.tcl flow/mirror.tcl flow/mirror_session.tcl flow/clock_tree.tcl flow/restitch.tcl flow/corners.tcl flow/platform.tcl,$(CTS_SETTINGS)))
 
 $(CTS_DB): $(STAMP_DIR)/cts.md5
 	@mkdir -p $(@D)

@@ -803,9 +803,17 @@ proc ptree::leaf_gates {net} {
 # delay then stands in for pads: a gate keeps the slow master where its
 # latest register stays at least half the pad window ahead of the target
 # (the latest register of the clock), so that no slowed branch sets the
-# target and each ends where a padded one would. Earliest branches go
-# first. An LVT ICGx5 leaks about a sixth of the SLVT one at SS and is
-# about 10 ps slower at a leaf (run Q7, placement estimate).
+# target and each ends where a padded one would. An LVT ICGx5 leaks about a
+# sixth of the SLVT one at SS and is 4.8 to 6.2 ps slower at a leaf (probe
+# on run R8's tree, placement estimate).
+#
+# A master swap drops the estimated wires of the nets at the gate, its
+# input net shared with the other gates of its driver included, and a
+# register read then arrives 0.8 to 9.3 ps early. One estimate after each
+# swap would cost about 6 s a gate, so the gates ahead of the limit are
+# swapped together, the wires estimated again, and the gates whose
+# registers then pass the limit take their master back; the rounds repeat
+# until a round, read on fresh estimates, takes nothing back.
 proc ptree::slow_leaf_gates {clock master_name} {
   variable report
   estimate_parasitics -placement
@@ -819,22 +827,36 @@ proc ptree::slow_leaf_gates {clock master_name} {
     if {[[$inst getMaster] getName] eq $master_name} continue
     lappend gates [list [latest_register [[$inst findITerm GCLK] getNet] 0] $inst]
   }
-  set slowed 0
+  set swapped {}
   foreach entry [lsort -real -index 0 $gates] {
     lassign $entry latest inst
     if {$latest >= $limit} break
-    set fast [$inst getMaster]
+    lappend swapped [list $inst [$inst getMaster]]
     $inst swapMaster $slow
-    if {[latest_register [[$inst findITerm GCLK] getNet] 0] > $limit} {
-      $inst swapMaster $fast
-    } else {
-      incr slowed
+  }
+  set tried  [llength $swapped]
+  set rounds 0
+  set undone 1
+  while {$undone} {
+    estimate_parasitics -placement
+    incr rounds
+    set undone 0
+    set kept {}
+    foreach entry $swapped {
+      lassign $entry inst fast
+      if {[latest_register [[$inst findITerm GCLK] getNet] 0] > $limit} {
+        $inst swapMaster $fast
+        incr undone
+      } else {
+        lappend kept $entry
+      }
     }
+    set swapped $kept
   }
   set after [latest_register $port_net 0]
-  lappend report [format "%-10s slow gates: %d of %d leaf gates to %s, target %.1f ps, limit %.1f ps, latest %.1f ps after (parasitics -placement)" \
-    $clock $slowed [llength $gates] $master_name $target $limit $after]
-  return $slowed
+  lappend report [format "%-10s slow gates: %d of %d leaf gates to %s (%d tried, %d rounds), target %.1f ps, limit %.1f ps, latest %.1f ps after (parasitics -placement)" \
+    $clock [llength $swapped] [llength $gates] $master_name $tried $rounds $target $limit $after]
+  return [llength $swapped]
 }
 
 # Latest arrival over the registers (not the SRAMs) below a net; with

@@ -2,6 +2,7 @@
 # cts.tcl : clock trees, SRAM clock pins and repair at two corners
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
+source flow/mirror.tcl
 
 read_db $::env(PLACE_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
@@ -127,7 +128,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFERS)
 
 detailed_placement
-optimize_mirroring
+mirror::run $out_dir
 check_placement -verbose -report_file_name $out_dir/placement.rpt
 global_connect
 

@@ -2,6 +2,7 @@
 # place.tcl : global placement, scan stitching and detailed placement
 # -----------------------------------------------------------------------------
 source flow/platform.tcl
+source flow/mirror.tcl
 read_db $::env(GRID_DIR)/$::env(DESIGN_TOP).odb
 set_platform_wires
 read_sdc $::env(SDC_FUNC)
@@ -49,7 +50,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 }
 
 detailed_placement
-optimize_mirroring
+mirror::run $out_dir
 check_placement -verbose -report_file_name $out_dir/placement.rpt
 
 # Buffers added since the grid stage join the supply nets

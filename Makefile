@@ -175,7 +175,7 @@ $(ROUTE_DB): $(STAMP_DIR)/route.md5
 # Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 ECO_SETTINGS := $(PLATFORM_SETTINGS) LIB_FAST DONT_USE_CELLS PLACE_DONT_USE RCX_RULES \
-                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES ECO_ROUTE_ATTEMPTS ECO_PADDING CTS_HOLD_BUFFERS \
+                FILL_CELLS ECO_ENABLE ECO_NEIGHBOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_REPAIR_PASSES ECO_ROUTE_ATTEMPTS ECO_ROUTE_ALL ECO_PADDING CTS_HOLD_BUFFERS \
                 ROUTE_DISPLACEMENT ROUTE_GLOBAL_PASSES ROUTE_END_ITERATION \
                 $(sort $(filter CTS_PAD_%,$(.VARIABLES)))
 $(eval $(call stamp,eco,$(ROUTE_DB) $(SDC_FUNC) flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl flow/corners.tcl flow/platform.tcl,$(ECO_SETTINGS)))

@@ -303,6 +303,22 @@ proc destroy_wires {nets} {
     }
   }
 }
+# The nets around the changed cells, routed again among the wires of all
+# the others, left violations that no further attempt moved: run Q4 at
+# 1,071, and run R10, where two hold buffers and their neighbours' nets (up
+# to 43 pins and 37 um long) stuck at 336 markers for 61 iterations, and
+# at 54 with only the neighbours' nets under 10 um. Every wire of the
+# block routed again on its guides, with the same two buffers, ended at
+# none. With ECO_ROUTE_ALL, every signal and clock net is therefore routed
+# again once the ECO changes a cell; the nets whose pins stayed keep their
+# guides.
+if {[llength $changed] && $::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
 destroy_wires [dict values $dirty]
 utl::info FLW 101 "[dict size $dirty] nets routed again, of [llength $changed] changed cells and $neighbours cells beside them"
 

@@ -278,6 +278,10 @@ ECO_HOLD_MARGIN      := 5
 ECO_SETUP_MARGIN     := 0
 ECO_REPAIR_PASSES    := 4
 ECO_ROUTE_ATTEMPTS   := 3
+# Every net of the block is routed again once the ECO changes a cell (the
+# nets of the changed cells and their neighbours alone left violations that
+# no attempt moved: runs Q4 and R10)
+ECO_ROUTE_ALL        := 1
 # Free sites on each side of every new or resized cell, so that the new
 # cells close no neighbour's pin access. It did not prevent the DRT-1231 of
 # run Q4, on a register with no changed cell within 4 um.

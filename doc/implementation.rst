@@ -233,16 +233,20 @@ balance buffers that followed each group are gone, since each drew about
 Before the pads, the leaf gates whose flops arrive early take the LVT
 ICGx5 (``CTS_SLOW_CLONE_CELL``), which is about 5 to 6 ps slower at a leaf
 (SS, placement estimate) and leaks about a sixth of the SLVT gate at SS:
-earliest branch first, a gate keeps the LVT cell where its latest flop,
+a gate keeps the LVT cell where its latest flop,
 after the swap, stays at least half the pad window (7.5 ps) ahead of the
 latest register of core_clk, so that the slower gate stands in for pads and
-no slowed branch sets the target. The check after each swap reads the
-gate's registers without the parasitics of the gate's own nets, which the
-swap drops, and so is looser than that rule (run record *Runs Q7 to R8*,
-section 4); the pad rounds that follow work on a fresh estimate. On the release's placement 498 of 527 leaf gates took it, and the
-tree's latest register, mean and skew at the tree stage stayed within 3 ps
-of the all-SLVT tree's; every copy at LVT put the latest register 10.3 ps
-later at the tree stage and failed the insertion target on the final
+no slowed branch sets the target. A master swap drops the estimated wires
+of the nets at the gate, its input net shared with the other gates of its
+driver included, and a register read then arrives up to 9.3 ps early; an
+estimate after each swap would cost about 6 s a gate. So the gates ahead of
+the limit are swapped together, the wires estimated again, and the gates
+whose registers then pass the limit take their master back, in rounds
+until a round, read on fresh estimates, takes nothing back (run record
+*Runs R10 to R12*, section 3). On the release's placement 416 of 527 leaf
+gates keep the LVT cell (500 tried, 16 rounds); release 1.2, whose check
+read after the swap, had 498. Every copy at LVT (run Q7) put the latest
+register 10.3 ps later at the tree stage and failed the insertion target on the final
 layout (run record *Runs Q7 to R8*).
 
 The tree is then evened out at SS with placement parasitics. The target of
@@ -398,29 +402,31 @@ cycle (1.29 mW of idle power at TT).
 
 The tree of section 4.1, with branch buffers below the root and unit gate
 copies, gives the figures below at SS, on the extracted routes (runs Q2 and
-Q3 before their ECO, R7 and R8 on their final layouts, ``make
-check-clock-tree``). R8 has the LVT leaf gates.
+Q3 before their ECO, R7, R8 and R10 on their final layouts, ``make
+check-clock-tree``). R8 and R10 have the LVT leaf gates; R10 (release 1.3)
+keeps 416 of them, on the check of section 4.1 read on fresh estimates.
 
-=========================  =========  ==========  ==========  ==========  ==========
-Quantity                   Target     Q2 routed   Q3 routed   R7 final    R8 final
-=========================  =========  ==========  ==========  ==========  ==========
-Insertion delay, max       350 ps     340.0 ps    341.5 ps    337.2 ps    332.8 ps
-Insertion delay, mean                 315.8 ps    314.5 ps    310.9 ps    312.3 ps
-Earliest sink                         277.0 ps    271.1 ps    278.8 ps    279.1 ps
-Skew                       80 ps      63.0 ps     70.4 ps     58.4 ps     53.7 ps
-Clock-tree pin slew, max   100 ps     94.4 ps     90.9 ps     91.0 ps     92.7 ps
-=========================  =========  ==========  ==========  ==========  ==========
+=========================  =========  ==========  ==========  ==========  ==========  ==========
+Quantity                   Target     Q2 routed   Q3 routed   R7 final    R8 final    R10 final
+=========================  =========  ==========  ==========  ==========  ==========  ==========
+Insertion delay, max       350 ps     340.0 ps    341.5 ps    337.2 ps    332.8 ps    340.8 ps
+Insertion delay, mean                 315.8 ps    314.5 ps    310.9 ps    312.3 ps    314.1 ps
+Earliest sink                         277.0 ps    271.1 ps    278.8 ps    279.1 ps    282.0 ps
+Skew                       80 ps      63.0 ps     70.4 ps     58.4 ps     53.7 ps     58.8 ps
+Clock-tree pin slew, max   100 ps     94.4 ps     90.9 ps     91.0 ps     92.7 ps     90.1 ps
+=========================  =========  ==========  ==========  ==========  ==========  ==========
 
-The earliest sink is an SRAM clock pin in Q2, Q3 and R7, and a register of
-u_stats in R8 (u_stats.row_sum[18], 0.4 ps ahead of its row-sum SRAM).
+The earliest sink is an SRAM clock pin in Q2, Q3, R7 and R10, and a register
+of u_stats in R8 (u_stats.row_sum[18], 0.4 ps ahead of its row-sum SRAM).
 
 At the tree stage, on the placement estimate, Q3's pads aimed at 339.2 ps
 (the latest register without a pad) and its latest register reached 353.9
 ps; the extracted routes came out about 12 ps faster, as they did for Q2.
 The latest register of R7 is u_blend.offset_capture[96], at 337.2 ps, and
-that of R8 u_pixel_path.row_word[29], at 332.8 ps. The SRAM clock pins,
-which aim 20 ps ahead of the target, arrive at 278.8 to 314.1 ps in R7 and
-279.5 to 318.2 ps in R8.
+that of R8 u_pixel_path.row_word[29], at 332.8 ps, and that of R10
+u_pixel_path.row_word[47], at 340.8 ps. The SRAM clock pins, which aim 20 ps
+ahead of the target, arrive at 278.8 to 314.1 ps in R7, 279.5 to 318.2 ps in
+R8 and 282.0 to 317.9 ps in R10.
 
 4.4 Clock slew limit
 --------------------
@@ -488,10 +494,10 @@ about 60 ps at SS, and the rest is the wire. The worst register clock pin
 is at 66.0 ps and the worst SRAM clock pin at 98.9 ps, both at SS.
 
 The balance groups of section 4.1 stay within 100 um, and the SRAM pins have
-BUFx12f buffers. On the final layouts of runs R7 and R8 the worst pin in
-both modes is the clock pin of u_stats.u_stat_bank2.u_macro, at 91.0, 86.9
-and 84.7 ps (R7) and 92.7, 88.7 and 86.4 ps (R8) at SS, TT and FF, and no
-pin is over the limit.
+BUFx12f buffers. On the final layouts of runs R7, R8 and R10 the worst pin
+in both modes is the clock pin of u_stats.u_stat_bank2.u_macro, at 91.0,
+86.9 and 84.7 ps (R7), 92.7, 88.7 and 86.4 ps (R8) and 90.1, 86.1 and
+83.9 ps (R10) at SS, TT and FF, and no pin is over the limit.
 
 5 Power grid
 ============
@@ -623,18 +629,32 @@ Floorplan   flow/floorplan.tcl,      floorplan/pertuis_nuc.odb   CORE_UTILIZATIO
             flow/pins.tcl                                        channels, pin ranges
 Grid        flow/grid.tcl            grid/pertuis_nuc.odb        TAP_DISTANCE, halos, straps
 Placement   flow/place.tcl,          place/pertuis_nuc.odb       PLACE_DENSITY, SCAN_CHAINS,
-            flow/stitch.tcl                                      PLACE_DONT_USE, repair margins
+            flow/stitch.tcl,                                     PLACE_DONT_USE, repair margins
+            flow/mirror.tcl
 Clock tree  flow/cts.tcl,            cts/pertuis_nuc.odb         CTS_* (cells, group counts and
             flow/clock_tree.tcl,                                 spans, pads), RESTITCH_BIN,
-            flow/restitch.tcl                                    hold margins
+            flow/restitch.tcl,                                   hold margins
+            flow/mirror.tcl
 Global      flow/groute.tcl          groute/pertuis_nuc.odb      layer adjustments, pads, setup
 route                                                            gate
 Detailed    flow/route.tcl           route/pertuis_nuc.odb       end iteration, fill cells
 route
-ECO         flow/eco.tcl             eco/pertuis_nuc.odb         ECO margins, passes, padding
+ECO         flow/eco.tcl             eco/pertuis_nuc.odb         ECO margins, passes, padding,
+                                                                 ECO_ROUTE_ALL
 Recovery    flow/recover.tcl         recover/pertuis_nuc.odb     RECOVER_* (Vt steps, margin)
 Final       flow/final.tcl           final/pertuis_nuc.odb       views and parasitics
 ==========  =======================  ==========================  ====================================
+
+Each stage runs in a session of its own and reads its input from the file
+that the stage before wrote, and two builds from an empty folder at one
+flow are meant to write the same files byte for byte. OpenROAD's
+optimize_mirroring takes its candidates in the order of a hash table keyed
+by the nets' memory addresses, which in a session that has built a tree
+follow the session's history: runs R8 and R9 parted there by two cells.
+The place and tree stages therefore mirror in a session of their own on
+the written database (``flow/mirror.tcl``, ``flow/mirror_session.tcl``) and
+take its orientations back; runs R10 and R11 then wrote equal files at
+every stage (run record *Runs R10 to R12*).
 
 Synthesis reads the RTL with read_slang, maps its unpacked arrays to
 registers, flattens it and maps at the SS corner. Flops are LVT, and logic is
@@ -791,9 +811,17 @@ used.
 
 ``flow/eco.tcl`` extracts the routed layout in a session of its own, repairs
 hold (5 ps margin) and then setup at SS and FF with the cells that were
-there before locked, legalizes the new and resized cells, and routes again
-the nets whose pins changed and those of every cell within 1 um of a
-changed one, before filling again. Run E1, which routed only the changed
+there before locked, legalizes the new and resized cells, and, once it has
+changed a cell, routes every signal and clock net of the block again on its
+guides (ECO_ROUTE_ALL), before filling again. The nets of the changed
+cells and of every cell within 1 um of them, routed again among the fixed
+wires of the rest, left violations that no further attempt moved in runs
+Q4 (1,071) and R10 (336, around two hold buffers whose neighbours had nets
+of up to 43 pins); the whole block routed again on its guides, with the
+same buffers, ended with none (probe E8, run record *Runs R10 to R12*,
+section 4). An ECO that changes no cell routes nothing. What follows on
+the neighbours' nets is the history of that rule, which the stage keeps
+for ECO_ROUTE_ALL = 0. Run E1, which routed only the changed
 nets, stopped with DRT-1231 on the SE pin of an untouched register beside
 new hold buffers; with the neighbours' nets, runs F2 and R3 routed their
 changes in 10 minutes with no marker. The stage no longer pads the tree:
@@ -863,8 +891,10 @@ their neighbours. On R5's database the RVT step alone swapped 3,688 of 6,521
 candidates, and idle leakage at SS fell from 1.249 to 0.905 mW. In run R8
 the stage swapped 4,314 of 6,870 SLVT logic cells (3,351 to RVT, 963 to LVT)
 and 8,484 of the 8,935 registers with no fix-up round, and standard-cell
-leakage at SS fell from 0.739 to 0.315 mW; the figures of the release run
-are in section 4.3 and the README.
+leakage at SS fell from 0.739 to 0.315 mW. In run R10 (release 1.3) it
+swapped 4,348 of 6,997 (3,353 to RVT, 995 to LVT) and 8,452 of the 8,935
+registers, and leakage at SS fell from 0.765 to 0.341 mW; the figures of
+the release run are in section 4.3 and the README.
 
 ``flow/final.tcl`` reads the recovered database and writes the database and the DEF before extraction, which
 drops the router's patches. ``make handoff`` builds the views that SoC

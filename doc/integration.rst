@@ -12,11 +12,12 @@ floorplan. These notes give what the chip level receives from the block and
 what it must provide. Ports, registers and their behaviour are in the
 interface specification, and the function in the block specification.
 
-Release 1.2 is built by run R8 of the run table (run record *Runs Q7 to
-R8*, section 5). Its outline, pins and port budgets are those of release
-1.0; its clock latency, clock to output, power and hand-off views are new
-(the registers are RVT and most leaf clock gates LVT). Each table names the
-run that it comes from.
+Release 1.3 is built by run R10 of the run table, and run R12 made the
+same layout again from an empty build in one ``make signoff`` (run record
+*Runs R10 to R12*). Its outline, pins and port budgets are those of release
+1.0; its clock latency, clock to output, power and hand-off views are those
+of R10's layout (the registers are RVT and most leaf clock gates LVT). Each
+table names the run that it comes from.
 
 1 Outline and pins
 ==================
@@ -78,29 +79,29 @@ tables for 256 cycles before STATUS.READY rises.
 The chip's clock tree balances to the insertion delay of the block, which is
 given below for the rising edge at each corner. The figures run from the
 clock pin to every register and SRAM clock pin, on the extracted
-parasitics, without derates (run R8, ``make check-views``). The port
+parasitics, without derates (run R10, ``make check-views``). The port
 budgets of section 3 count from the mean clock arrival at the registers
 alone, as the SDC's ``at_mean_arrival`` finds it on the extracted layout:
-288.4 ps (SS), 228.3 ps (TT) and 196.9 ps (FF) for core_clk and 104.0 ps
-(SS), 80.2 ps (TT) and 68.2 ps (FF) for apb_clk (run R8, one corner a
+290.0 ps (SS), 229.8 ps (TT) and 198.3 ps (FF) for core_clk and 104.1 ps
+(SS), 80.3 ps (TT) and 68.2 ps (FF) for apb_clk (run R10, one corner a
 session, ``make boundary-report``).
 
 ==========  ======  ===========  ===========  ===========  ===========
 Clock       Corner  Minimum      Mean         Maximum      Spread
 ==========  ======  ===========  ===========  ===========  ===========
-core_clk    SS      255.8 ps     287.4 ps     307.0 ps     51.2 ps
-core_clk    TT      205.7 ps     228.4 ps     244.6 ps     38.9 ps
-core_clk    FF      178.8 ps     197.7 ps     213.1 ps     34.3 ps
-apb_clk     SS      94.5 ps      96.8 ps      98.7 ps      4.2 ps
-apb_clk     TT      73.4 ps      75.8 ps      77.7 ps      4.3 ps
+core_clk    SS      258.6 ps     289.1 ps     314.6 ps     56.0 ps
+core_clk    TT      209.6 ps     229.9 ps     246.8 ps     37.2 ps
+core_clk    FF      179.3 ps     199.1 ps     216.2 ps     36.9 ps
+apb_clk     SS      94.5 ps      96.9 ps      98.7 ps      4.2 ps
+apb_clk     TT      73.4 ps      75.9 ps      77.6 ps      4.2 ps
 apb_clk     FF      61.9 ps      65.2 ps      67.2 ps      5.3 ps
 ==========  ======  ===========  ===========  ===========  ===========
 
 core_clk reaches 8,869 sinks, ten of them SRAM clock pins, and apb_clk 76.
-With the SDC's 5% derates the latest core_clk register arrives at 332.8 ps
-at SS and the skew is 53.7 ps (run R8, ``make check-clock-tree``), within
+With the SDC's 5% derates the latest core_clk register arrives at 340.8 ps
+at SS and the skew is 58.8 ps (run R10, ``make check-clock-tree``), within
 the block's targets of 350 ps and 80 ps. The SRAM clock pins aim 20 ps
-ahead of the registers and arrive at 279.5 to 318.2 ps with the derates.
+ahead of the registers and arrive at 282.0 to 317.9 ps with the derates.
 
 3 Timing at the boundary
 ========================
@@ -148,27 +149,27 @@ SS on s_axis_tdata[18]), which a chip timer that adds its own driver counts
 twice. Each output has a single clock-to-output figure in
 the model, the late one. A hold check at the chip on a path that starts at a
 block output must take the early figure below instead, which is smaller at
-every corner (run R8, ``make check-views``, 4 fF load, flat timing of the
+every corner (run R10, ``make check-views``, 4 fF load, flat timing of the
 final netlist without derates).
 
 ==================  ===========  ===========  ===========  ==================
 Outputs             SS           TT           FF           Model, SS to FF
 ==================  ===========  ===========  ===========  ==================
-s_axis_tready       497.9 ps     377.3 ps     310.4 ps     647.6 to 381.3 ps
-m_axis\_*           411.5 ps     311.3 ps     257.4 ps     434.4 to 270.8 ps
-apb_p*              225.4 ps     161.3 ps     125.9 ps     235.6 to 130.7 ps
+s_axis_tready       522.3 ps     393.7 ps     321.6 ps     640.9 to 374.1 ps
+m_axis\_*           408.4 ps     310.1 ps     257.3 ps     429.9 to 270.2 ps
+apb_p*              225.5 ps     161.4 ps     126.0 ps     235.7 to 130.8 ps
 irq_frame_done      211.2 ps     150.8 ps     116.9 ps     222.2 to 122.0 ps
-scan_out            257.5 ps     181.0 ps     138.9 ps     265.3 to 142.8 ps
+scan_out            257.2 ps     180.8 ps     138.8 ps     265.0 to 142.7 ps
 ==================  ===========  ===========  ===========  ==================
 
 The table gives the smallest early clock to output of each group, and the
 last column the smallest clock to output that the model gives for that
-group. The early figure of s_axis_tready is 149.8 ps below the model's at SS
-and that of m_axis_tvalid 91.9 ps. The RVT registers of release 1.2 give
-every output a later clock to output than release 1.1 (m_axis\_* 411.5
-against 369.2 ps early at SS); the outputs keep at least 133.4 ps of setup
-slack at SS against their budgets, and 43.5 ps of hold slack at FF
-(``make boundary-report``).
+group. The early figure of s_axis_tready is 118.7 ps below the model's at SS
+and that of m_axis_tvalid 84.0 ps (run R10). The RVT registers of releases
+1.2 and 1.3 give every output a later clock to output than release 1.1
+(m_axis\_* 408.4 against 369.2 ps early at SS); the outputs kept at least
+133.4 ps of setup slack at SS against their budgets in run R8, and keep
+43.6 ps of hold slack at FF in run R10 (``make boundary-report``).
 
 4 Supply grid and routing
 =========================
@@ -221,15 +222,15 @@ M9          supply pins, 21.6 um                    blocked, supply pins
 
 The sign-off power and IR-drop figures are taken on the workload run of the
 testbench (98.2 us) at TT in the functional mode, with the extracted
-parasitics (run R8). The SRAMs have no power view beyond their Liberty, so
+parasitics (run R10). The SRAMs have no power view beyond their Liberty, so
 each SRAM instance counts its Liberty power from the workload plus the
 specification's allowance, and both figures are estimates.
 
 ========================================  ===================================
 Item                                      Value
 ========================================  ===================================
-Total power, workload (run R8)            79.10 mW
-Standard cells                            4.77 mW
+Total power, workload (run R10)           79.12 mW
+Standard cells                            4.79 mW
 SRAMs by Liberty, ten instances           28.33 mW
 SRAM allowance                            46.0 mW: 4 mW for each of the
                                           four 256x64 and three 64x256,
@@ -246,16 +247,16 @@ the workload, on the final netlist and its extracted parasitics, for the
 standard cells only. They are judged at SS (0.63 V, 100 C), the corner of
 the targets, and given at TT beside. The gated-flop share counts the flops
 whose clock pin leads back to a clock-gate output in the final database
-(run R8, ``make targets``).
+(run R10, ``make targets``).
 
 =========================================  ==========  ==========  ==========
-Figure (run R8)                            SS          TT          Target
+Figure (run R10)                           SS          TT          Target
 =========================================  ==========  ==========  ==========
-Idle power (clock running, no frame)       1.190 mW    0.836 mW
-Streaming power (solver idle)              4.128 mW    4.487 mW
-Solve power                                9.459 mW    11.206 mW
-Idle over solve                            12.58%      7.46%       <= 14%
-Streaming over solve                       43.64%      40.04%      <= 50%
+Idle power (clock running, no frame)       1.224 mW    0.847 mW
+Streaming power (solver idle)              4.179 mW    4.499 mW
+Solve power                                9.500 mW    11.223 mW
+Idle over solve                            12.89%      7.54%       <= 14%
+Streaming over solve                       43.99%      40.09%      <= 50%
 Flops behind clock gates                   99.41%                  >= 90%
 =========================================  ==========  ==========  ==========
 

@@ -475,3 +475,22 @@ empty folder (run R9) made a slightly different layout, whose models are
 not the committed ones, so its sign-off run failed the rebuilt check; that
 item stands in ``signoff/pending``, and the README lists the known
 weaknesses.
+
+18 Release 1.3
+==============
+
+Release 1.3 is commit e2a2fd1, whose committed views come from run R10,
+and run R12 made it again from a clean clone with an empty build folder in
+one ``make signoff`` (run record *Runs R10 to R12*). The RTL is that of the
+freeze. The place and tree stages mirror cells in a session of their own
+on the written database, the tree stage's LVT leaf-gate check reads on
+fresh estimates, and the ECO routes the whole block again once it changes
+a cell. Two empty builds (R10, R11) wrote the same databases and views
+byte for byte, and R12 a third time. ``make signoff`` in R12 ends with
+every check passed: the sign-off command's recording run says SIGNOFF PASS
+(29 checks passed, 5 not applicable, the rebuilt check among the passed),
+its release run says SIGNOFF PASS (30 checks passed, 4 not applicable),
+and every project check passes, among them core_clk insertion delay
+(340.8 ps), skew (58.8 ps), clock-path slew (90.1 ps) and both power ratios
+at SS (idle 12.89% and streaming 43.99% of the solve power).
+``signoff/pending`` is empty, and the README lists the known weaknesses.

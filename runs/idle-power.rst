@@ -336,3 +336,7 @@ So ``make signoff`` from an empty build does not reproduce the committed
 views: the flow is not repeatable from the tree stage on. Release 1.2
 stands on R8, whose ``make signoff`` ran on the build that made its
 committed views.
+
+The cause was found afterwards: optimize_mirroring orders its candidates by
+the nets' memory addresses, and R8 and R9 parted there by two cells (run
+record *Runs R10 to R12*, section 1).

@@ -515,6 +515,61 @@ core area, and the cell count is of placed cells without taps.
      - 53,095
      - `idle-power.rst`_
 
+   * - E7
+     - R10's routed database, ECO with only the neighbours' nets under 10 um routed again
+     - ECO route: 54 markers from the first iteration, DRT-1231; probe stopped in the 2nd attempt
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 54 (router)
+     - 34,333
+     - not counted
+     - `repeatability.rst`_
+   * - E8
+     - R10's routed database, ECO with every net routed again on its guides
+     - ECO: 0 markers; setup +4.3 ps at SS after extraction
+     - +4.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `repeatability.rst`_
+   * - R10
+     - 3e6c48f from an empty build (mirroring in its own session), ECO again at 4c3ac52; views committed as e2a2fd1
+     - whole flow; first ECO stopped with FLW-0116 (336 markers); then make signoff and make release on the build: SIGNOFF PASS, every project check passes; idle 12.89% of solve at SS
+     - +5.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,931
+     - `repeatability.rst`_
+   * - R11
+     - 3e6c48f from an empty build beside R10, ECO again at 4c3ac52
+     - to the hand-off views: every database, the LEF and the models equal to R10's byte for byte
+     - +5.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 52,931
+     - `repeatability.rst`_
+   * - R12
+     - e2a2fd1 (release 1.3), make signoff in one command from an empty build
+     - whole flow and make signoff: sign-off record run SIGNOFF PASS (rebuilt passes), every project check passes, every stage equal to R10 byte for byte; make release SIGNOFF PASS (30 passed, record 23 of 23); idle 12.89% of solve at SS
+     - +5.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,931
+     - `repeatability.rst`_
 
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
@@ -525,3 +580,4 @@ core area, and the cell count is of placed cells without taps.
 .. _release-1.0.rst: release-1.0.rst
 .. _tree-branches.rst: tree-branches.rst
 .. _idle-power.rst: idle-power.rst
+.. _repeatability.rst: repeatability.rst

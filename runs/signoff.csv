@@ -7,16 +7,16 @@ pertuis_nuc,bench_solve_start_ns,8182.5
 pertuis_nuc,bench_stream_end_ns,27149.5
 pertuis_nuc,bench_stream_pixels_per_cycle,2
 pertuis_nuc,bench_stream_start_ns,23046.5
-pertuis_nuc,cell_area_um2,7789.63
+pertuis_nuc,cell_area_um2,7786.03
 pertuis_nuc,core_area_um2,34333
 pertuis_nuc,die_area_um2,35975.3
 pertuis_nuc,excepted_endpoints,1314
 pertuis_nuc,exceptions,16
-pertuis_nuc,hold_slack_ns,0.007461
+pertuis_nuc,hold_slack_ns,0.005152
 pertuis_nuc,max_delays_ns,6
 pertuis_nuc,period_ns,1
-pertuis_nuc,power_mw,79.0998
-pertuis_nuc,setup_slack_ns,0.005984
+pertuis_nuc,power_mw,79.1209
+pertuis_nuc,setup_slack_ns,0.004982
 pertuis_nuc,synth_cells,46705
 pertuis_nuc,timed_endpoints,40002
-pertuis_nuc,wire_length_um,464316
+pertuis_nuc,wire_length_um,464711

@@ -10,89 +10,89 @@ per-pixel residuals at two pixels a cycle. The block is one flat level,
 `pertuis_nuc`, hardened in ASAP7 at 1.0 GHz with ten SRAM macros, by a Yosys
 and OpenROAD Tcl flow driven by make.
 
-![Release 1.2, run R8: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r8.png)
+![Release 1.3, run R12: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r12.png)
 
-**Release 1.2 is commit e83767b, built by run R8 from a clean clone with an
-empty build folder. Its `make signoff` ends with every check passed: the
-sign-off command's recording run says SIGNOFF PASS (29 checks passed, 5 not
-applicable), and every project check passes, the idle power ratio at SS
-among them (12.58% against 14%). Its release run (`make release`) says
-SIGNOFF PASS (30 checks passed, 4 not applicable; the record check finds
-23 of 23 figures within their tolerance of R8's record).** One item stands
-in `signoff/pending`: a second build from an empty folder (run R9, `make
-signoff` in one command) does not reproduce the committed views, because
-the flow is not repeatable from the clock-tree stage on. The RTL is frozen
-(commit 20244ec; block specification, section 14) and has not changed; the
-outline is fixed: core 219.240 x 156.600 um, die 223.560 x 160.920 um
-(35,975.3 um2), 1.4:1 at 53.00% starting utilization.
+**Release 1.3 is commit e2a2fd1, whose views come from run R10. Run R12
+then ran `make signoff` in one command from a clean clone of e2a2fd1 with
+an empty build folder, and it ended with every check passed: the sign-off
+command's recording run says SIGNOFF PASS (29 checks passed, 5 not
+applicable; its rebuilt check finds R12's LEF abstract and models equal to
+the committed ones), and every project check passes. The release run
+(`make release`) says SIGNOFF PASS (30 checks passed, 4 not applicable).
+`signoff/pending` is empty.** The RTL is frozen (commit 20244ec; block
+specification, section 14) and has not changed; the outline is fixed: core
+219.240 x 156.600 um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at
+53.00% starting utilization.
 
-R8 ran `make gds handoff` from a clean clone of commit 4a71b21 with an empty
-build folder, on 8 threads; its views were then committed (e83767b), and
-`make signoff` and `make release` ran on the same build at e83767b, and
-`make boundary-report` at 44f24ad. No stage ran again there, since the
-later commits change no stage's input. Two changes since
-release 1.1 took the idle ratio from 15.46% to 12.58%: the leakage recovery
-now checks the cells beside each swap, so that the registers keep their RVT
-twins (8,484 of 8,935), and the leaf gates whose registers arrive early take
-the LVT ICGx5 in place of pads (498 of 531). The run record *Runs Q7 to R8*
-gives the causes, the trials and the figures.
+Release 1.2's second build from an empty folder (run R9) had made a
+slightly different layout. Three flow changes since then (run record *Runs
+R10 to R12*):
 
-Run R9 then ran `make signoff` from a clean clone of cc12f29 (R8's flow and
-views) with an empty build folder. Its netlist, placement and clock tree
-before repair equal R8's, but the tree stage's last mirroring step came out
-0.3 um of wire length apart, and the layouts differ from there. R9's sign-off run passes every check
-but `rebuilt` (SIGNOFF FAIL: 28 passed, failed: rebuilt), whose three
-Liberty models differ from the committed ones (R8's); every project check
-passes on R9's layout too (insertion 334.9 ps, skew 57.8 ps, idle/solve at
-SS 12.61%, setup +4.2 ps at SS, hold +5.4 ps at FF), and `make signoff`
-exits with an error on the rebuilt check alone (run record *Runs Q7 to R8*,
-section 7).
+- The place and tree stages run OpenROAD's `optimize_mirroring` in a
+  session of its own on the written database and take its orientations
+  back (`flow/mirror.tcl`). The step orders its candidates by the nets'
+  memory addresses, which in the session that built the tree follow the
+  session's history; R8 and R9 parted there by two cells.
+- The tree stage's check of the LVT leaf gates reads their registers on
+  fresh parasitic estimates (416 of 527 gates keep the LVT cell; 498 in
+  release 1.2, whose check read them up to 9.3 ps early).
+- The ECO routes every net of the block again on its guides once it changes
+  a cell (`ECO_ROUTE_ALL`). Routing only the nets of the changed cells and
+  their neighbours among the fixed wires of the rest left violations that
+  no further attempt moved (run Q4, and R10 and R11 with two hold buffers:
+  336 markers); the whole block routed again ended with none.
+
+R10 and R11 ran `make gds handoff` side by side from empty builds at
+3e6c48f (the ECO stage again at 4c3ac52) and wrote the same databases, LEF
+and models byte for byte (the GDS and SPEF files differ only in their date
+fields). R10's views were committed (e2a2fd1), and R12, from empty at
+e2a2fd1, made every stage's database equal to R10's again.
 
 ## Targets
 
-The figures come from run R8 (`runs/signoff.csv`, written by its recording
-run, and the project checks of its `make signoff`) unless another run is
-named. The block is one flat level, so its flat timing is the sign-off
-timing itself and no separate flat-timing check exists.
+The figures come from run R12 (`runs/signoff.csv`, written by its
+recording run, and the project checks of its `make signoff`), whose layout
+equals R10's byte for byte, unless another run is named. The block is one
+flat level, so its flat timing is the sign-off timing itself and no
+separate flat-timing check exists.
 
-| Target | Limit | Measured (R8) | Status |
+| Target | Limit | Measured (R12) | Status |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | >= 0 ps | +6.0 / +159.1 / +241.8 ps | met |
-| Setup, shift, SS / TT / FF | >= 0 ps | +604.2 / +739.3 / +812.3 ps | met |
-| Hold, both modes, SS / TT / FF | >= 0 ps | +25.6 / +17.0 / +7.5 ps | met |
-| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +7.5 ps from inputs (scan_in[15] on apb_clk; +10.2 ps on core_clk), +43.5 ps to outputs (`make boundary-report`) | met |
-| core_clk insertion delay, SS | <= 350 ps | 332.8 ps | met |
-| core_clk skew, SS | <= 80 ps | 53.7 ps | met |
-| Clock-path slew, every corner and mode | <= 100 ps | 92.7 ps SS, 88.7 ps TT, 86.4 ps FF (an SRAM clock pin) | met |
-| SLVT share of cells | <= 25% | 4.93% (taps and fill excluded) | met |
-| Idle / solve standard-cell power, SS | <= 14% | 12.58% (TT 7.46%) | met |
-| Streaming / solve standard-cell power, SS | <= 50% | 43.64% (TT 40.04%) | met |
+| Setup, func, SS / TT / FF | >= 0 ps | +5.0 / +159.5 / +240.4 ps | met |
+| Setup, shift, SS / TT / FF | >= 0 ps | +593.2 / +740.4 / +820.2 ps | met |
+| Hold, both modes, SS / TT / FF | >= 0 ps | +23.4 / +14.1 / +5.2 ps | met |
+| Hold at FF, func, paths from inputs and to outputs | >= +5 ps margin | +6.0 ps from inputs (into u_pixel_path.buffer_memory[2][4] SI on core_clk; +6.3 ps on apb_clk), +43.6 ps to outputs (`make boundary-report`) | met |
+| core_clk insertion delay, SS | <= 350 ps | 340.8 ps | met |
+| core_clk skew, SS | <= 80 ps | 58.8 ps | met |
+| Clock-path slew, every corner and mode | <= 100 ps | 90.1 ps SS, 86.1 ps TT, 83.9 ps FF (an SRAM clock pin) | met |
+| SLVT share of cells | <= 25% | 5.26% (taps and fill excluded) | met |
+| Idle / solve standard-cell power, SS | <= 14% | 12.89% (TT 7.54%) | met |
+| Streaming / solve standard-cell power, SS | <= 50% | 43.99% (TT 40.09%) | met |
 | Flops behind clock gates | >= 90% | 99.41% | met |
 | Static IR drop per rail | <= 3% | 1.80% (12.6 mV) | met |
 | Starting utilization | 53% | 53.00% | met |
 | Stream rate, both streams | 2 pixels a cycle | 2.00 (bench workload run) | met |
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | met on RTL (block specification, section 8.1) |
-| Placed cells | about 50,000 | 52,974 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
+| Placed cells | about 50,000 | 52,931 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
 
-Sign-off command on R8 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.10 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the built ones) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within their tolerance of R8's own record). The project's checks on R8's final layout all pass: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains, and both power ratios at SS.
+Sign-off command on R12 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.12 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the ones that R12 built) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within their tolerance of R12's own record). The project's checks on R12's final layout all pass: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains, and both power ratios at SS.
 
 ### Open items and known weaknesses
 
-- Repeatability: two builds from an empty folder at the same flow (R8 and
-  R9) part at the `optimize_mirroring` step of the clock-tree stage, whose
-  result differed by 0.3 um of wire length from equal inputs and equal
-  logs; the same step gave equal results three times on R8's placed
-  database. So `make signoff` from an empty build makes a layout whose
-  models are not the committed ones, and the sign-off command's rebuilt
-  check fails there (R9). The cause is not found.
-- Margins. Setup at SS is +6.0 ps, and hold at FF +7.5 ps inside the block
-  and from the inputs; flat timing at the chip usually reads hold a few ps
-  worse than the block alone. The insertion delay keeps 17.2 ps and the
-  idle ratio 1.42 points below their targets.
-- Run Q4's ECO route stopped at 1,071 violations that did not move when
-  their nets were routed again; the stage now stops on them (FLW-0116) where
-  it used to pass them on. The cause is not found. R8's layout needs no
-  cells from the ECO.
+- Margins. Setup at SS is +5.0 ps, hold at FF +5.2 ps inside the block and
+  +6.0 ps from the inputs; flat timing at the chip usually reads hold a few
+  ps worse than the block alone. The insertion delay keeps 9.2 ps and the
+  idle ratio 1.11 points below their targets (release 1.2: 17.2 ps and 1.42
+  points, with the looser LVT leaf-gate check).
+- Repeatability is shown at 8 threads (THREADS) on this machine, by three
+  empty builds (R10, R11, R12); another thread count was not tried, and the
+  detailed router's result may depend on it.
+- The ECO's whole-block route costs about 15 minutes whenever the ECO
+  changes a cell, and it moves the timing of every net a little (R10:
+  setup at SS +3.4 ps before the ECO, +4.3 ps after; hold at FF +4.2 and
+  +3.8 ps). Why the detailed router left the markers around the changed
+  cells in place, rather than moving the fixed wires beside them, was not
+  traced in the router; the record gives what was run.
 - Mutant 98 (`pixel_valid` stuck at 1 in the load of `hold_last`) survives
   the bench. `make formal` proves it changes no output under the control's
   one-pass-at-a-time rule, which is assumed and not proved; as a free
@@ -102,8 +102,8 @@ Sign-off command on R8 (recording run): lock, size, design, bench (16 items), co
   stream and black boxes in LVS. The DRC figure covers the windows that the
   command samples, not the whole die. Power and IR figures rest on the SRAMs'
   Liberty power and the limit file's macro power.
-- The Liberty models hold only the late clock to output, up to 149.8 ps more
-  than the early figure (s_axis_tready at SS, run R8), so a chip timer that
+- The Liberty models hold only the late clock to output, up to 118.7 ps more
+  than the early figure (s_axis_tready at SS, run R10), so a chip timer that
   reads only the models is optimistic for hold at the block's outputs
   (integration notes, section 3).
 - The final timing figures of runs Q2 to Q6 were taken with the constraints
@@ -111,13 +111,6 @@ Sign-off command on R8 (recording run): lock, size, design, bench (16 items), co
   13.3 ps (run record *Runs Q1 to Q6*, section 6).
 - The clock-tree figures by unit, the port means and the port hold margins
   come from `make boundary-report`, which reports and judges nothing.
-- The tree stage's check of each LVT leaf gate reads the arrivals of its
-  registers without the estimated wire parasitics of the gate's own nets,
-  which a master swap drops, so it reads them up to 9.3 ps early; a fresh
-  estimate after the swaps put the latest register at 345.9 ps against
-  345.2 ps before them. The check should estimate the parasitics again
-  after each swap; release 1.2 does not. The pad rounds work on fresh
-  estimates, and the final layout meets the targets on its own figures.
 
 ## Hand-off
 
@@ -159,9 +152,9 @@ check past a failure and fails if any failed. `make release` applies the
 release bars to the built layout. `make boundary-report` prints the mean
 clock arrival, the clock arrival by unit and the worst port hold paths of
 the final layout at SS, TT and FF, for the integration notes. From a clean
-checkout on 8 threads the flow to GDS and the views took about 60 minutes
-in run R8, the recording sign-off run about 27 minutes and the project
-checks about 20 more. `STAGE=place` runs the target checks on the placed
+checkout on 8 threads the flow to GDS and the views took about 63 minutes
+in run R12 (with another sign-off run on 6 cores beside it), the recording
+sign-off run about 22 minutes and the project checks about 18 more. `STAGE=place` runs the target checks on the placed
 database.
 
 ## Required tools

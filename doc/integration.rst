@@ -146,30 +146,51 @@ inside. They are nominal, without derates, uncertainty or port budgets, so
 the chip applies its own. The input figures include the slew and the delay
 of the BUFx4_ASAP7_75t_R that the SDC assumes on each data input (2.4 ps at
 SS on s_axis_tdata[18]), which a chip timer that adds its own driver counts
-twice. Each output has a single clock-to-output figure in
-the model, the late one. A hold check at the chip on a path that starts at a
-block output must take the early figure below instead, which is smaller at
-every corner (run R10, ``make check-views``, 4 fF load, flat timing of the
-final netlist without derates).
+twice.
 
-==================  ===========  ===========  ===========  ==================
-Outputs             SS           TT           FF           Model, SS to FF
-==================  ===========  ===========  ===========  ==================
-s_axis_tready       522.3 ps     393.7 ps     321.6 ps     640.9 to 374.1 ps
-m_axis\_*           408.4 ps     310.1 ps     257.3 ps     429.9 to 270.2 ps
-apb_p*              225.5 ps     161.4 ps     126.0 ps     235.7 to 130.8 ps
-irq_frame_done      211.2 ps     150.8 ps     116.9 ps     222.2 to 122.0 ps
-scan_out            257.2 ps     180.8 ps     138.8 ps     265.0 to 142.7 ps
-==================  ===========  ===========  ===========  ==================
+Each corner has two models. The late model (``pertuis_nuc_ss.lib``,
+``_tt.lib``, ``_ff.lib``) gives the latest clock to output of every output
+and serves setup at the chip. The early model (``pertuis_nuc_ss_early.lib``
+and so on) gives the earliest clock to output and serves hold. Both carry
+the same input checks, since each setup figure is written from the latest
+data against the earliest clock and each hold figure from the earliest data
+against the latest clock. A chip timer reads the pair of each corner as its
+maximum and minimum library, for example in OpenSTA:
 
-The table gives the smallest early clock to output of each group, and the
-last column the smallest clock to output that the model gives for that
-group. The early figure of s_axis_tready is 118.7 ps below the model's at SS
-and that of m_axis_tvalid 84.0 ps (run R10). The RVT registers of releases
-1.2 and 1.3 give every output a later clock to output than release 1.1
-(m_axis\_* 408.4 against 369.2 ps early at SS); the outputs kept at least
-133.4 ps of setup slack at SS against their budgets in run R8, and keep
-43.6 ps of hold slack at FF in run R10 (``make boundary-report``).
+.. code-block:: tcl
+
+   read_liberty -corner ss -max pertuis_nuc_ss.lib
+   read_liberty -corner ss -min pertuis_nuc_ss_early.lib
+
+The table below gives, for each output group, the clock to output of the
+pair against flat timing of the final netlist without derates, 4 fF load
+(run R13, ``make check-views``). Each figure is the group's largest late
+and smallest early value.
+
+==============  ======  =================  =================  =================
+Outputs         Figure  SS model / flat    TT model / flat    FF model / flat
+==============  ======  =================  =================  =================
+s_axis_tready   late    656.1 / 656.4 ps   479.3 / 479.6 ps   379.9 / 380.1 ps
+s_axis_tready   early   522.0 / 522.3 ps   393.4 / 393.7 ps   321.3 / 321.6 ps
+m_axis\_*       late    632.7 / 633.0 ps   459.1 / 459.4 ps   363.9 / 364.1 ps
+m_axis\_*       early   408.1 / 408.4 ps   309.8 / 310.1 ps   257.0 / 257.3 ps
+apb_p*          late    306.4 / 306.7 ps   212.7 / 213.0 ps   161.2 / 161.6 ps
+apb_p*          early   225.1 / 225.5 ps   161.0 / 161.4 ps   125.6 / 126.0 ps
+irq_frame_done  late    224.9 / 225.2 ps   158.3 / 158.6 ps   122.7 / 122.9 ps
+irq_frame_done  early   210.9 / 211.2 ps   150.6 / 150.8 ps   116.6 / 116.9 ps
+scan_out        late    677.5 / 677.8 ps   504.5 / 504.7 ps   409.7 / 410.0 ps
+scan_out        early   256.9 / 257.2 ps   180.5 / 180.8 ps   138.5 / 138.8 ps
+==============  ======  =================  =================  =================
+
+Early and late differ most on s_axis_tready (134.1 ps at SS) and
+m_axis_tvalid, whose latest paths run through the flow-control logic and
+whose earliest come straight from a register. Releases up to 1.3 gave the
+late model only, so a chip timer took the late figure for hold as well and
+was optimistic by up to 118.7 ps at SS on those paths. The RVT registers of
+releases 1.2 to 1.4 give every output a later clock to output than release
+1.1 (m_axis\_* 408.4 against 369.2 ps early at SS); the outputs kept at
+least 133.4 ps of setup slack at SS against their budgets in run R8, and
+keep 43.6 ps of hold slack at FF in run R10 (``make boundary-report``).
 
 4 Supply grid and routing
 =========================
@@ -281,8 +302,12 @@ pertuis_nuc.gds                       make handoff   stream of the final stage,
                                                      platform layer map
 pertuis_nuc.lef                       make handoff   abstract: outline, pins,
 (views/)                                             M9 supply pins, blockages
-pertuis_nuc_ss.lib, _tt.lib, _ff.lib  make handoff   timing models, functional
-(views/)                                             mode, one session a corner
+pertuis_nuc_ss.lib, _tt.lib, _ff.lib  make handoff   late timing models,
+(views/)                                             functional mode, one
+                                                     session a corner
+pertuis_nuc_ss_early.lib, _tt_early,  make handoff   early timing models,
+_ff_early (views/)                                   written in the same
+                                                     session as the late one
 pertuis_nuc.v                         make handoff   netlist without filler and
                                                      tap cells
 pertuis_nuc_physical.v                make handoff   netlist with filler and
@@ -310,10 +335,14 @@ the database in shape and layer and lie on the edge, layer and band of the
 pin plan of section 1, the supply pins must be on M9 only, and every layer
 from M1 to M9 must be blocked over the core. Each model is timed in a
 wrapper and compared, port group by port group, with flat timing of the
-final netlist and its SPEF at the same corner. Setup, hold and late clock
-to output must agree within 2.0 ps. Setup and hold agree exactly and clock
-to output within 1.0 ps in run R5. A model written with the driving cell on
-its clock pin was off by 8.5 to 10.3 ps on every figure at SS and failed.
+final netlist and its SPEF at the same corner, with the late model read as
+the maximum library and the early one as the minimum. Setup, hold, and the
+late and early clock to output must agree within 2.0 ps. In run R13 setup
+and hold agree exactly, and clock to output within 1.1 ps at every corner.
+With the late model read in place of the early one, the check failed every
+output group at SS, s_axis_tready by 118.7 ps and m_axis_tvalid by 84.0 ps.
+A model written with the driving cell on its clock pin was off by 8.5 to
+10.3 ps on every figure at SS and failed.
 
 7 Estimates
 ===========
@@ -329,5 +358,8 @@ The following figures rest on models or samples and are estimates.
   holds empty cells in their place, since the kit has no layout for them.
 - Power comes from activity of a run without cell delays, so glitch power
   is left out.
-- The timing models hold nominal figures of one mode, the functional one,
-  and a single late clock to output.
+- The timing models hold nominal figures of one mode, the functional one.
+  The early model takes the late model's output slew tables, and its
+  clock-to-output tables are the late ones moved by the difference of the
+  two arrivals at the pin, so away from the block's own load the early
+  figure follows the late path's driver.

@@ -9,10 +9,11 @@ HANDOFF_PHYSICAL := $(HANDOFF_DIR)/$(DESIGN_TOP)_physical.v
 HANDOFF_SDCS     := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 HANDOFF_SPEFS    := $(foreach corner,ss ff,$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_EARLY    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner)_early.lib)
 
 .PHONY: handoff views check-views
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) \
-         $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
+         $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_EARLY)
 
 # The sign-off run holds the committed views equal to these, so it needs them
 signoff: handoff
@@ -51,20 +52,21 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_DB)
 # -----------------------------------------------------------------------------
 # Timing models
 # -----------------------------------------------------------------------------
-# One session for each corner, with that corner's SPEF
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc flow/timing_model.tcl \
+# One session for each corner, with that corner's SPEF, writes the late and
+# the early model
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%_early.lib: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc flow/timing_model.tcl \
                                     flow/corners.tcl flow/platform.tcl
 	THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
 	  HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_TOP)_$(HANDOFF_SPEF_$*).spef \
-	  QT_QPA_PLATFORM=offscreen /usr/bin/time -v -o $(basename $@)_time.log \
-	  openroad -no_init -no_splash -exit -log $(basename $@).log flow/timing_model.tcl > /dev/null \
-	  || { tail -20 $(basename $@).log; exit 1; }
+	  QT_QPA_PLATFORM=offscreen /usr/bin/time -v -o $(HANDOFF_DIR)/$(DESIGN_TOP)_$*_time.log \
+	  openroad -no_init -no_splash -exit -log $(HANDOFF_DIR)/$(DESIGN_TOP)_$*.log flow/timing_model.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$(DESIGN_TOP)_$*.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
 # The sign-off command holds views/ equal to the views built here
-views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_EARLY)
 	@mkdir -p views
 	cp $^ views/
 
@@ -74,7 +76,8 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # Fill in the GDS, the abstract's pins and blockages against the database, and
 # each model against flat timing of the netlist at its corner. Every check
 # runs past a failure of another.
-check-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
+check-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
+             $(HANDOFF_EARLY)
 	status=0; \
 	python3 scripts/check_views_gds.py $(HANDOFF_GDS) $(FINAL_DIR)/$(DESIGN_TOP).def \
 	  > $(HANDOFF_DIR)/check_gds.log 2>&1 || status=1; \
@@ -84,6 +87,7 @@ check-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(
 	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/check_lef.log || status=1; \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	THREADS=$(HANDOFF_THREADS) CHECK_CORNER=$(corner) CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib \
+	  CHECK_EARLY_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner)_early.lib \
 	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
 	  CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_SPEF_$(corner)).spef \
 	  sta -no_init -no_splash -exit scripts/check_views_timing.tcl > $(HANDOFF_DIR)/check_$(corner).log 2>&1 \

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 set corner    $::env(CHECK_CORNER)
 set model     $::env(CHECK_MODEL)
+set early     $::env(CHECK_EARLY_MODEL)
 set netlist   $::env(CHECK_NETLIST)
 set spef      $::env(CHECK_SPEF)
 set sdc       $::env(CHECK_SDC)
@@ -16,7 +17,7 @@ proc fail {text} {
   puts "FAIL  $text"
 }
 
-foreach file [list $model $netlist $spef $sdc] {
+foreach file [list $model $early $netlist $spef $sdc] {
   if {![file exists $file]} {
     fail "$file does not exist"
     exit 1
@@ -41,7 +42,10 @@ suppress_msg 1212
 set corner_libs(tt) [concat $::env(LIB_TYPICAL) $::env(LIB_MACROS)]
 set corner_names [list $corner]
 source flow/corners.tcl
-read_liberty -corner $corner $model
+# The late model serves setup and the latest clock to output, the early one
+# hold and the earliest clock to output, as a chip timer reads them
+read_liberty -corner $corner -max $model
+read_liberty -corner $corner -min $early
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -266,9 +270,7 @@ dict for {name pattern} $groups {
       $model_worst $flat_worst $difference $port_name]
     puts "FIGURE view_${corner}_${name}_${figure}_model_ps [format %.1f $model_worst]"
     puts "FIGURE view_${corner}_${name}_${figure}_flat_ps [format %.1f $flat_worst]"
-    # The model has one clock to output, the late one, so the early figure is
-    # reported and not judged
-    if {$figure ne "early" && abs($difference) > $tolerance} {
+    if {abs($difference) > $tolerance} {
       fail "$corner $name $figure: model [format %.1f $model_value] ps against flat\
         [format %.1f $flat_value] ps at $port_name"
     }

@@ -8,7 +8,9 @@ import zlib
 
 import odb
 
-SCALE = 4  # pixels per um
+SCALE = 4       # pixels per um
+TEXT_SCALE = 2  # pixels per glyph dot
+LEGEND_ROWS = 3
 
 COLOURS = {
     "outline": (120, 120, 120),
@@ -21,8 +23,55 @@ COLOURS = {
     "leaf": (70, 140, 255),
     "balance": (200, 90, 230),
     "pad": (150, 150, 150),
+    "label": (210, 210, 210),
 }
-LEGEND = ["line", "tap", "gate", "leaf", "balance", "pad", "flop", "macro"]
+LEGEND = [
+    ("line",    "clock trunk"),
+    ("tap",     "root and branch buffers"),
+    ("gate",    "unit gates and drivers"),
+    ("leaf",    "leaf gates and buffers"),
+    ("balance", "balance and SRAM buffers"),
+    ("pad",     "delay pads"),
+    ("flop",    "flops"),
+    ("cell",    "standard cells"),
+    ("macro",   "SRAM macros"),
+]
+
+# Glyphs are nine dots high, one bit mask a column with the top row in bit 0.
+# Capitals stand on row 6, and descenders take rows 7 and 8.
+GLYPHS = {
+    "a": (0x020, 0x054, 0x054, 0x07C),
+    "b": (0x07F, 0x044, 0x044, 0x038),
+    "c": (0x038, 0x044, 0x044, 0x044),
+    "d": (0x038, 0x044, 0x044, 0x07F),
+    "e": (0x038, 0x054, 0x054, 0x058),
+    "f": (0x07E, 0x005, 0x005),
+    "g": (0x038, 0x144, 0x144, 0x0FC),
+    "h": (0x07F, 0x004, 0x004, 0x078),
+    "i": (0x07D,),
+    "j": (0x100, 0x0FD),
+    "k": (0x07F, 0x010, 0x028, 0x044),
+    "l": (0x03F, 0x040),
+    "m": (0x07C, 0x004, 0x07C, 0x004, 0x078),
+    "n": (0x07C, 0x004, 0x004, 0x078),
+    "o": (0x038, 0x044, 0x044, 0x038),
+    "p": (0x1FC, 0x044, 0x044, 0x038),
+    "q": (0x038, 0x044, 0x044, 0x1FC),
+    "r": (0x07C, 0x008, 0x004, 0x004),
+    "s": (0x048, 0x054, 0x054, 0x024),
+    "t": (0x004, 0x03F, 0x044),
+    "u": (0x03C, 0x040, 0x040, 0x07C),
+    "v": (0x00C, 0x030, 0x040, 0x030, 0x00C),
+    "w": (0x03C, 0x040, 0x038, 0x040, 0x03C),
+    "x": (0x06C, 0x010, 0x010, 0x06C),
+    "y": (0x03C, 0x140, 0x140, 0x0FC),
+    "z": (0x064, 0x054, 0x054, 0x04C),
+    "A": (0x07E, 0x009, 0x009, 0x009, 0x07E),
+    "M": (0x07F, 0x002, 0x00C, 0x002, 0x07F),
+    "R": (0x07F, 0x009, 0x019, 0x029, 0x046),
+    "S": (0x026, 0x049, 0x049, 0x049, 0x032),
+    " ": (0x000, 0x000),
+}
 
 
 def kind_of(inst):
@@ -63,7 +112,8 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    legend_height = 14
+    row_pitch = 11 * TEXT_SCALE
+    legend_height = LEGEND_ROWS * row_pitch + 8
     width = int(die.dx() / dbu * SCALE) + 1
     height = int(die.dy() / dbu * SCALE) + 1 + legend_height
     pixels = bytearray(width * height * 3)
@@ -75,6 +125,17 @@ def main():
             for x in range(x0, x1 + 1):
                 if fill or y in (y0, y1) or x in (x0, x1):
                     pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(colour)
+
+    def label(x, y, text):
+        for character in text:
+            for column, bits in enumerate(GLYPHS[character]):
+                left = x + column * TEXT_SCALE
+                for row in range(9):
+                    if bits >> row & 1:
+                        top = y + row * TEXT_SCALE
+                        box(left, top, left + TEXT_SCALE - 1, top + TEXT_SCALE - 1, COLOURS["label"])
+            x += (len(GLYPHS[character]) + 1) * TEXT_SCALE
+        return x
 
     def to_pixel(x, y):
         return int(x / dbu * SCALE), height - 1 - legend_height - int(y / dbu * SCALE)
@@ -98,10 +159,15 @@ def main():
         size = {"cell": 0, "flop": 0, "pad": 1, "leaf": 1, "balance": 2, "gate": 2, "tap": 4, "line": 4}[kind]
         box(x - size, y - size, x + size, y + size, COLOURS[kind])
 
-    # Legend: one swatch for each kind along the bottom
-    step = width // len(LEGEND)
-    for index, kind in enumerate(LEGEND):
-        box(index * step + 4, height - 10, index * step + 14, height - 3, COLOURS[kind])
+    # Legend: swatch and name in columns along the bottom
+    columns = (len(LEGEND) + LEGEND_ROWS - 1) // LEGEND_ROWS
+    step = width // columns
+    for index, (kind, name) in enumerate(LEGEND):
+        x = index // LEGEND_ROWS * step + 8
+        y = height - legend_height + 6 + index % LEGEND_ROWS * row_pitch
+        box(x, y + 2, x + 6 * TEXT_SCALE - 1, y + 7 * TEXT_SCALE - 1, COLOURS[kind], fill=kind != "macro")
+        if label(x + 10 * TEXT_SCALE, y, name) > x + step - 8:
+            sys.exit(f"clock_tree_map: legend name '{name}' runs into the next column")
     write_png(picture, width, height, pixels)
 
 

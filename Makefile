@@ -309,7 +309,7 @@ clock-tree-map: $(FINAL_DB)
 # project's four-state reset simulation
 SIGNOFF_CORES ?= 8
 
-.PHONY: function xcheck model-check formal ci
+.PHONY: function xcheck model-check formal pass-rule ci
 function:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/function
@@ -321,9 +321,18 @@ model-check:
 	python3 model/nuc_model.py selftest
 
 # Proof that surviving mutant 98 changes no output, under the one-pass rule
-# of the control (run record "Mutant 98")
+# of the control (run record "Mutant 98"), and that rule asserted on the
+# bench's stimuli. Each runs past a failure of the other.
 formal:
-	tests/formal/mutant_98/run.sh
+	status=0; \
+	tests/formal/mutant_98/run.sh || status=1; \
+	$(MAKE) --no-print-directory pass-rule || status=1; \
+	exit $$status
+
+# The one-pass rule on every bench run of the RTL, and seen to fail once on a
+# run that breaks it
+pass-rule:
+	tests/pass_rule/run.sh
 
 # The README's test command
 ci: function xcheck model-check ci-flow

@@ -95,16 +95,108 @@ after ``pass_done`` of the statistics pass. A PDR run of this rule on the
 top level was stopped undecided after about 20 minutes. Its model kept the
 control, the statistics and the pixel path, with the other blocks and the
 macros cut out as free inputs. Mutant 98 is therefore equivalent at the top
-level only as far as this reading holds.
+level only as far as this reading holds. Section 5 gives how far the rule is
+checked in simulation.
 
-5 Commands
+5 Pass rule in simulation
+=========================
+
+The checker ``nuc_pass_rule`` is bound into ``nuc_pixel_path`` and reads the
+pixel path's own ``clk``, ``rst``, ``pass_start`` and ``pass_done``. At the
+top level these are the core clock, the synchronized core reset, the
+register ``pass_start_q`` of ``nuc_control`` and the register ``pass_done``
+of the pixel path. The checker opens and closes a pass as
+``pass_contract.sv`` does, and on every rising edge of the core clock it
+asserts that no ``pass_start`` comes while a pass is open. Values before the
+first reset are random fill and are not judged.
+
+The sign-off command's bench cannot carry the checker. With the checker
+file added to the bench files of the design description, the command's
+design check failed its item ``bench/inside`` on the ``bind`` line, as the
+bench reaching inside the design, while the bench check passed (run
+function1). The design description and ``tb/`` are therefore unchanged.
+``tests/pass_rule/pass_rule_tb.sv`` instantiates the unchanged top-level
+bench and adds the bind. ``tests/pass_rule/run.sh`` builds it with
+Verilator, runs it once for each plusargs entry of the design description,
+and runs it once more with ``+test=smallest +break_rule``, which forces
+``pass_start`` high for one core cycle eight cycles into the first pass,
+while the pixel path is active. The script passes only if every bench run
+ends in BENCH PASS with the checker present and silent, and the broken run
+stops at the checker's assertion. It fails if a tool is missing, the build
+fails or the force cannot be placed. ``make formal`` runs it after the
+proof, so ``make signoff`` reaches it.
+
+The following table gives the run of ``make formal`` on the RTL of commit
+735b96c with Verilator 5.046, the version that the sign-off command uses.
+The proof took 4 s, the build of the checker's bench 36 s and its runs
+10 s.
+
+============================  ==============  =====================================
+Run                           Passes opened   Result
+============================  ==============  =====================================
+test=workload                 4               BENCH PASS, rule held
+test=smallest                 8               BENCH PASS, rule held
+test=gaps,seed=1              8               BENCH PASS, rule held
+test=framing                  6               BENCH PASS, rule held
+test=registers                14              BENCH PASS, rule held
+test=stripes                  16              BENCH PASS, rule held
+test=sensors                  12              BENCH PASS, rule held
+test=extremes                 4               BENCH PASS, rule held
+test=core_reset,seed=2        20              BENCH PASS, rule held
+test=apb_reset,seed=3         2               BENCH PASS, rule held
+test=reset_handshake,seed=4   9               BENCH PASS, rule held
+test=sizes                    12              BENCH PASS, rule held
+test=smallest, broken         1               assertion failed at 1516 ns, second
+                                              ``pass_start`` in pass 1
+============================  ==============  =====================================
+
+The script was also seen to fail. With the assertion made always true, the broken run went unseen and the
+script failed. With the force moved past the end of the run, the script
+failed because the broken run had not forced ``pass_start``. Under the
+Debian build of Verilator 5.032, 11 of the 12 bench runs stopped at the
+bench's watchdog and the script failed. The cause was not traced.
+
+The gate-level runs of the sign-off command use the bench of the design
+description, so they carry no checker. A bench bind could not reach the
+rule there either. The command simulates a flat model of each netlist with
+generated net names, in which ``pass_start_q`` and ``pass_done`` remain
+only in comments, and a bind to ``nuc_pixel_path`` there names a module that
+no instance uses. Verilator accepts such a bind without a message, so the
+checker would be absent with nothing in the log to say so. The synthesized
+and final netlists keep the instance names
+``u_control.pass_start_q$_SDFF_PP0_`` and
+``u_pixel_path.pass_done$_SDFF_PP0_`` and the net ``pass_start``, but only a
+hierarchical reference into the netlist reaches them. No gate-level run
+checks the rule.
+
+The following table sums up what carries the proof of mutant 98.
+
+======================================  ============================  ==========================
+Claim                                   Check                         Scope
+======================================  ============================  ==========================
+``hold_fire`` implies ``hold_last``     k-induction, depth 20,        pixel path alone, every
+equals the unmutated value, under the   with the invariants           input sequence within
+pass rule                                                             the rule
+Pass rule at the pixel path's inputs    assertion in simulation       RTL, the stimuli of the
+                                                                      12 bench runs, seed 1
+Pass rule on the netlists               none                          \-
+Pass rule for every top-level input     none (PDR undecided,          \-
+sequence                                section 4)
+======================================  ============================  ==========================
+
+The rule at the top level is thus checked only on the bench's stimuli. For
+other command sequences, reset timings and stream stalls it rests on the
+reading of ``nuc_control`` in section 4.
+
+6 Commands
 ==========
 
-``BUILD`` selects the work folder (default ``build``). The script exits
-nonzero unless the proof passes.
+``BUILD`` selects the work folder (default ``build``). Each script exits
+nonzero unless its check passes.
 
 .. code-block:: sh
 
    BUILD=/tmp/work tests/formal/mutant_98/run.sh                # mutant 98, proof
    BUILD=/tmp/work tests/formal/mutant_98/run.sh stuck0         # negative control
    BUILD=/tmp/work tests/formal/mutant_98/run.sh stuck1 free    # miter, free inputs
+   BUILD=/tmp/work tests/pass_rule/run.sh                       # pass rule, bench runs and broken run

@@ -12,12 +12,13 @@ floorplan. These notes give what the chip level receives from the block and
 what it must provide. Ports, registers and their behaviour are in the
 interface specification, and the function in the block specification.
 
-Release 1.3 is built by run R10 of the run table, and run R12 made the
-same layout again from an empty build in one ``make signoff`` (run record
-*Runs R10 to R12*). Its outline, pins and port budgets are those of release
-1.0; its clock latency, clock to output, power and hand-off views are those
-of R10's layout (the registers are RVT and most leaf clock gates LVT). Each
-table names the run that it comes from.
+Release 1.4 has the layout of release 1.3, built by run R10 of the run
+table; runs R12 and R13 made it again from empty builds (run records *Runs
+R10 to R12* and *Release 1.4*). Release 1.4 adds the early timing models of
+section 3. Its outline, pins and port budgets are those of release 1.0; its
+clock latency, clock to output, power and hand-off views are those of R10's
+layout (the registers are RVT and most leaf clock gates LVT). Each table
+names the run that it comes from.
 
 1 Outline and pins
 ==================

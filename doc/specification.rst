@@ -494,3 +494,21 @@ and every project check passes, among them core_clk insertion delay
 (340.8 ps), skew (58.8 ps), clock-path slew (90.1 ps) and both power ratios
 at SS (idle 12.89% and streaming 43.99% of the solve power).
 ``signoff/pending`` is empty, and the README lists the known weaknesses.
+
+19 Release 1.4
+==============
+
+Release 1.4 is commit 6e95671, and run R13 made it from a clean clone with
+an empty build folder in one ``make signoff`` (run record *Release 1.4*).
+The RTL and the layout are those of release 1.3: every stage's database of
+R13 equals R12's byte for byte. The hand-off views now hold an early timing
+model beside each corner's late one, which ``make check-views`` holds
+within 2.0 ps of flat timing for the earliest clock to output too, and
+``make formal`` asserts the control's one-pass rule on every run of the
+bench. ``make signoff`` in R13 ends with every check passed: the sign-off
+command's recording run says SIGNOFF PASS (28 checks passed, 6 not
+applicable, among them lock, which has no locked copy beside the clone and
+passes in the project's own checkout), its release run says SIGNOFF PASS
+(29 checks passed, 5 not applicable), and every project check passes with
+the figures of release 1.3.
+``signoff/pending`` is empty, and the README lists the known weaknesses.

@@ -571,6 +571,18 @@ core area, and the cell count is of placed cells without taps.
      - 52,931
      - `repeatability.rst`_
 
+   * - R13
+     - 6e95671 (release 1.4), make signoff in one command from an empty build, then make release
+     - whole flow and make signoff: sign-off record run SIGNOFF PASS (28 passed, lock not applicable in the clone), every project check passes (views late and early, pass rule), every stage equal to R12 byte for byte; make release SIGNOFF PASS
+     - +5.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,931
+     - `release-1.4.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
@@ -581,3 +593,4 @@ core area, and the cell count is of placed cells without taps.
 .. _tree-branches.rst: tree-branches.rst
 .. _idle-power.rst: idle-power.rst
 .. _repeatability.rst: repeatability.rst
+.. _release-1.4.rst: release-1.4.rst

@@ -10,53 +10,48 @@ per-pixel residuals at two pixels a cycle. The block is one flat level,
 `pertuis_nuc`, hardened in ASAP7 at 1.0 GHz with ten SRAM macros, by a Yosys
 and OpenROAD Tcl flow driven by make.
 
-![Release 1.3, run R12: SRAM outlines, standard cells in grey, the clock trunk in red, root and branch buffers in yellow, unit gates, their copies and drivers in green, leaf gates and buffers in blue, balance and SRAM buffers in purple](runs/images/clock_tree_r12.png)
+![Release 1.4, run R13: the core_clk tree over the floorplan, each colour named in the picture](runs/images/clock_tree_r13.png)
 
-**Release 1.3 is commit e2a2fd1, whose views come from run R10. Run R12
-then ran `make signoff` in one command from a clean clone of e2a2fd1 with
-an empty build folder, and it ended with every check passed: the sign-off
-command's recording run says SIGNOFF PASS (29 checks passed, 5 not
-applicable; its rebuilt check finds R12's LEF abstract and models equal to
-the committed ones), and every project check passes. The release run
-(`make release`) says SIGNOFF PASS (30 checks passed, 4 not applicable).
-`signoff/pending` is empty.** The RTL is frozen (commit 20244ec; block
-specification, section 14) and has not changed; the outline is fixed: core
-219.240 x 156.600 um, die 223.560 x 160.920 um (35,975.3 um2), 1.4:1 at
-53.00% starting utilization.
+**Release 1.4 is commit 6e95671. Run R13 ran `make signoff` in one command
+from a clean clone of it with an empty build folder, and then `make
+release`: the sign-off command's recording run says SIGNOFF PASS (28 checks
+passed, 6 not applicable), the release run says SIGNOFF PASS (29 passed,
+record 23 of 23, 5 not applicable), and every project check passes. `signoff/pending` is empty.** The lock check is not
+applicable in a clone with no locked copy beside it; in the project's own
+checkout `signoff run signoff/pertuis_nuc.toml --only lock` passes. The RTL
+is frozen (commit 20244ec; block specification, section 14) and has not
+changed; the outline is fixed: core 219.240 x 156.600 um, die 223.560 x
+160.920 um (35,975.3 um2), 1.4:1 at 53.00% starting utilization.
 
-Release 1.2's second build from an empty folder (run R9) had made a
-slightly different layout. Three flow changes since then (run record *Runs
-R10 to R12*):
+Release 1.4 keeps the layout of release 1.3: every stage's database of R13
+equals R12's byte for byte (run record *Release 1.4*). What changed:
 
-- The place and tree stages run OpenROAD's `optimize_mirroring` in a
-  session of its own on the written database and take its orientations
-  back (`flow/mirror.tcl`). The step orders its candidates by the nets'
-  memory addresses, which in the session that built the tree follow the
-  session's history; R8 and R9 parted there by two cells.
-- The tree stage's check of the LVT leaf gates reads their registers on
-  fresh parasitic estimates (416 of 527 gates keep the LVT cell; 498 in
-  release 1.2, whose check read them up to 9.3 ps early).
-- The ECO routes every net of the block again on its guides once it changes
-  a cell (`ECO_ROUTE_ALL`). Routing only the nets of the changed cells and
-  their neighbours among the fixed wires of the rest left violations that
-  no further attempt moved (run Q4, and R10 and R11 with two hold buffers:
-  336 markers); the whole block routed again ended with none.
+- The hand-off views hold an early timing model beside each corner's late
+  one (`views/pertuis_nuc_ss_early.lib` and so on), and `make check-views`
+  holds the earliest clock to output within 2.0 ps of flat timing too; it
+  failed every output group when the late model stood in for the early one
+  (integration notes, section 3).
+- `make formal` asserts the control's one-pass rule, which the mutant-98
+  proof assumes, on every run of the bench (`tests/pass_rule`), and sees it
+  fail on a run that forces a second pass.
+- The picture above names each of its colours.
 
-R10 and R11 ran `make gds handoff` side by side from empty builds at
-3e6c48f (the ECO stage again at 4c3ac52) and wrote the same databases, LEF
-and models byte for byte (the GDS and SPEF files differ only in their date
-fields). R10's views were committed (e2a2fd1), and R12, from empty at
-e2a2fd1, made every stage's database equal to R10's again.
+Release 1.3 (commit e2a2fd1, runs R10 to R12) made the flow repeatable: the
+place and tree stages mirror cells in a session of their own
+(`flow/mirror.tcl`), the LVT leaf-gate check reads fresh estimates, and the
+ECO routes every net again on its guides once it changes a cell
+(`ECO_ROUTE_ALL`). R10, R11, R12 and R13, each from an empty build, wrote
+the same databases byte for byte.
 
 ## Targets
 
-The figures come from run R12 (`runs/signoff.csv`, written by its
+The figures come from run R13 (`runs/signoff.csv`, written by its
 recording run, and the project checks of its `make signoff`), whose layout
-equals R10's byte for byte, unless another run is named. The block is one
+equals R10's and R12's byte for byte, unless another run is named. The block is one
 flat level, so its flat timing is the sign-off timing itself and no
 separate flat-timing check exists.
 
-| Target | Limit | Measured (R12) | Status |
+| Target | Limit | Measured (R13) | Status |
 |---|---|---|---|
 | Setup, func, SS / TT / FF | >= 0 ps | +5.0 / +159.5 / +240.4 ps | met |
 | Setup, shift, SS / TT / FF | >= 0 ps | +593.2 / +740.4 / +820.2 ps | met |
@@ -75,7 +70,7 @@ separate flat-timing check exists.
 | Solve cycles, 1024x768, 8 lanes | < 128,000 | 118,204 by the cycle table, the RTL below it | met on RTL (block specification, section 8.1) |
 | Placed cells | about 50,000 | 52,931 routed without taps and fill (46,705 synthesized) | NUM_LANES = 8 |
 
-Sign-off command on R12 (recording run): lock, size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.12 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and models equal the ones that R12 built) and goals pass; frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record (23 of 23 figures within their tolerance of R12's own record). The project's checks on R12's final layout all pass: starting utilization, four-state reset, the proof of mutant 98, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains, and both power ratios at SS.
+Sign-off command on R13 (recording run): size, design, bench (16 items), coverage, mutants, equiv, rtl, gatesim (24 items), structure, crossings, sdc, constrained, exceptions, placement, macros, grid, routing (no marker), power (79.12 mW on the workload), ir, drc (no marker on the windows that the command samples), lvs (the SRAMs are black boxes), corners, parasitics, slack, electrical, clocks, rebuilt (the committed LEF and six models equal the ones that R13 built) and goals pass; lock (no locked copy beside the clone), frozen, antenna, levels, faults and record are not applicable. The release run (`make release`) passes the same checks and the record. The project's checks on R13's final layout all pass: starting utilization, four-state reset, the proof of mutant 98 and the pass-rule assertion, insertion delay, skew and clock slew at every corner and mode, the views (GDS fill, LEF pins, and the SS, TT and FF models, late and early, within 2.0 ps of flat timing), SLVT share, gated-flop share, scan shift through all 16 chains, and both power ratios at SS.
 
 ### Open items and known weaknesses
 
@@ -84,9 +79,9 @@ Sign-off command on R12 (recording run): lock, size, design, bench (16 items), c
   ps worse than the block alone. The insertion delay keeps 9.2 ps and the
   idle ratio 1.11 points below their targets (release 1.2: 17.2 ps and 1.42
   points, with the looser LVT leaf-gate check).
-- Repeatability is shown at 8 threads (THREADS) on this machine, by three
-  empty builds (R10, R11, R12); another thread count was not tried, and the
-  detailed router's result may depend on it.
+- Repeatability is shown at 8 threads (THREADS) on this machine, by four
+  empty builds (R10, R11, R12, R13); another thread count was not tried, and
+  the detailed router's result may depend on it.
 - The ECO's whole-block route costs about 15 minutes whenever the ECO
   changes a cell, and it moves the timing of every net a little (R10:
   setup at SS +3.4 ps before the ECO, +4.3 ps after; hold at FF +4.2 and
@@ -94,18 +89,23 @@ Sign-off command on R12 (recording run): lock, size, design, bench (16 items), c
   cells in place, rather than moving the fixed wires beside them, was not
   traced in the router; the record gives what was run.
 - Mutant 98 (`pixel_valid` stuck at 1 in the load of `hold_last`) survives
-  the bench. `make formal` proves it changes no output under the control's
-  one-pass-at-a-time rule, which is assumed and not proved; as a free
-  module it is not equivalent (run record *Mutant 98*).
+  the bench. `make formal` proves by k-induction that it changes no output as
+  long as the control runs one pass at a time. As a free module it is not
+  equivalent. The pass rule itself is not proved. `make formal` also asserts
+  it at the pixel path in all twelve bench runs of the RTL, and sees the
+  assertion fail on a run that forces a second pass start. The assertion
+  runs in a bench of its own, because the sign-off command's design check
+  refuses a bind in the sign-off bench, so it covers only the bench's
+  stimuli and no gate-level run (run record *Mutant 98*, section 5).
 - The SRAM macros have one typical Liberty view, so every timing figure that
   involves them is an estimate, and no GDS, so they stay empty cells in the
   stream and black boxes in LVS. The DRC figure covers the windows that the
   command samples, not the whole die. Power and IR figures rest on the SRAMs'
   Liberty power and the limit file's macro power.
-- The Liberty models hold only the late clock to output, up to 118.7 ps more
-  than the early figure (s_axis_tready at SS, run R10), so a chip timer that
-  reads only the models is optimistic for hold at the block's outputs
-  (integration notes, section 3).
+- The early timing models take the late path's slew tables, and their
+  clock-to-output tables are the late ones moved by the difference of the
+  two arrivals at the pin; they agree with flat timing within 1.1 ps at the
+  check's 4 fF load. Only OpenSTA was tried as the chip timer.
 - The final timing figures of runs Q2 to Q6 were taken with the constraints
   read before the extraction, which is optimistic on port paths by up to
   13.3 ps (run record *Runs Q1 to Q6*, section 6).
@@ -116,10 +116,10 @@ Sign-off command on R12 (recording run): lock, size, design, bench (16 items), c
 
 `make handoff` builds the hand-off views from the final database into
 `build/handoff/`: the GDS with fill, the LEF abstract, Liberty models at SS,
-TT and FF for the functional mode (one session a corner, from an SDC
-without a driving cell on the clock inputs), the netlist with and without
+TT and FF for the functional mode, late and early (one session a corner,
+from an SDC without a driving cell on the clock inputs), the netlist with and without
 physical cells, the SPEF of each corner and the boundary SDC of each mode.
-The LEF and the three models are committed in `views/` and held equal to
+The LEF and the six models are committed in `views/` and held equal to
 the built ones by the sign-off command's rebuilt check; `make check-views`
 compares them with the block. The integration notes (`doc/integration.rst`)
 give the outline, pins, clock latency, budgets, straps, keep-outs and power
@@ -144,7 +144,8 @@ runs again only when the content of its inputs changes. `make signoff`
 builds every stage to GDS and the hand-off views, runs `signoff run` whole
 with `--record` (both modes, every corner) and then the project's own
 checks: starting utilization (`check-floorplan`), the four-state reset
-simulation (`xcheck`), the proof of mutant 98 (`formal`), insertion delay,
+simulation (`xcheck`), the proof of mutant 98 and the pass-rule assertion
+(`formal`), insertion delay,
 skew and clock slew at every corner and mode (`check-clock-tree`), the
 views (`check-views`) and `make targets` (SLVT share, gated-flop share, scan
 shift through every chain, power ratios at SS with TT beside). It runs every
@@ -154,8 +155,9 @@ clock arrival, the clock arrival by unit and the worst port hold paths of
 the final layout at SS, TT and FF, for the integration notes. From a clean
 checkout on 8 threads the flow to GDS and the views took about 63 minutes
 in run R12 (with another sign-off run on 6 cores beside it), the recording
-sign-off run about 22 minutes and the project checks about 18 more. `STAGE=place` runs the target checks on the placed
-database.
+sign-off run about 22 minutes and the project checks about 18 more; in run
+R13, beside other runs of up to 12 threads, `make signoff` took 2 hours 29
+minutes in all. `STAGE=place` runs the target checks on the placed database.
 
 ## Required tools
 
@@ -177,6 +179,7 @@ database.
 | `tests/cases/` | test cases written by `tests/cases/generate.py` |
 | `tests/xcheck/` | four-state reset simulation |
 | `tests/formal/` | formal check of mutant 98 |
+| `tests/pass_rule/` | the one-pass rule asserted on the bench's runs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | flow scripts, one a stage, `handoff.mk` and `settings.mk` |
 | `scripts/` | the project's own checks |

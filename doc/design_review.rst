@@ -108,6 +108,21 @@ The findings are listed in the order in which they were raised.
      - From START until frame done, CLEAR and every table access are
        refused with an error and no effect.
      - test=registers (refusal in every phase, both blends included)
+   * - R12
+     - Revision B has no sign-off configuration of its own.
+       ``signoff run signoff/pertuis_nuc_revb.toml --only design,bench``
+       stops with SIGNOFF ERROR (no such file), so the revision B bench and
+       the limits are never judged for the ECO. A configuration that names
+       only ``eco/revb/design.json`` does not elaborate either
+       (MODMISSING ``fakeram7_64x256``) until it carries the three macro
+       entries of the block's own configuration.
+     - moderate
+     - Add ``signoff/pertuis_nuc_revb.toml`` with the block's limits, the
+       revision B design file, the macro entries of the release and a
+       [frozen] table, as the Pertuis-NUC block implementation specification
+       asks of every ECO. No RTL change.
+     - ``signoff run signoff/pertuis_nuc_revb.toml --only design,bench``
+       (with that content: design 14 of 14, bench 16 of 16)
 
 2 Budgets recomputed without a failure
 ======================================
@@ -117,3 +132,61 @@ east-region macros, the pin spacing on the east and south edges, the solve
 cycles, the clock insertion budget, and the SRAM and port paths, and found
 no failure. The power ratios and the IR drop could not be derived from the
 plan and are measured on the layout.
+
+3 Revision B cases worked without a failure
+===========================================
+
+Revision B (held frames) was reviewed against the requirements, the block
+specification (section 20) and the interface specification (section 5) by
+running concrete cases through the patched RTL on a bench of its own
+(``tests/review_revb``, started by ``run.sh``), which reads the phase and
+the command decode inside the block to time its events and so stays out of
+the sign-off bench. The cases below were run on the patched RTL and gave no failure. Each run
+compares every output beat, the tables of both sensors and the four stored
+means with the bench's own correction or with the revision B model, and
+reads STATUS.HOLD after every event.
+
+==============================  ==============================================
+Run                             Case
+==============================  ==============================================
+test=hold_reset                 Core reset in a held frame right after START,
+                                in the middle of each of phases 1 to 8, and in
+                                phase 8 with the output stalled. STATUS reads
+                                READY alone, tables and means are zero, a
+                                held frame from the reset clear and the case
+                                frames after it match.
+test=hold_refusals              HOLD alone, START with HOLD, CLEAR with HOLD
+                                and all three in each of phases 1 to 8 of
+                                held and ordinary frames (eight rounds), then
+                                outside the frame. Each is refused, the frame
+                                keeps its HOLD, and phases 2 to 7 of a held
+                                frame take as many cycles as in the ordinary
+                                frame.
+test=hold_apb_reset             APB reset in phases 1, 3, 4, 6, 7 and 8 of a
+                                held frame, after frame done, and in the
+                                access phase of a refused START and of a START
+                                with HOLD. The frame goes on held, and the
+                                case frames after it match.
+test=hold_status                ID, STATUS.HOLD after power-up, START with
+                                HOLD and every reserved CMD bit set, CLEAR and
+                                a refused START with HOLD during it, framing
+                                faults in both passes of a held frame, a held
+                                frame right after a CLEAR.
+test=hold_alternate             Fourteen frames of both sensors, seven held,
+                                with CLEARs of either sensor, EDGE 0xFFFF and
+                                K_RES 0 in a held frame on residuals at both
+                                limits, other iteration counts, input gaps
+                                and output stalls, all against the model.
+test=hold_sizes                 Held frames of 128x96, 1024x48, 64x768, 80x64
+                                and 256x48 with random settings and input
+                                between the frames of the sensors case.
+test=hold_widest                Held 1024x48 frames of both sensors from
+                                random tables and input at the limits.
+four-state reset simulation     The project's reset simulation on the
+                                revision B sources.
+==============================  ==============================================
+
+Six copies of revision B, each with one part of the hold broken (residual
+update kept, table write kept, stored mean loaded, HOLD flop without reset,
+CLEAR with HOLD accepted, HOLD loaded by a CLEAR), each fail at least one of
+these runs (``tests/review_revb/mutate.sh``).

@@ -224,3 +224,89 @@ effects outlives the reset, because the reset clears the register file and
 the offset tables. An access in the first
 APB cycle after the bridge has seen the core reset end is carried out
 normally.
+
+5 Revision B
+============
+
+Revision B is revision A, the released block (release 1.4), with a hold of
+the estimate added. A frame started with CMD.HOLD set is a held frame. It is
+corrected and streamed like any other frame, but it leaves the offset
+tables, the stored means and the residuals as they were. Software starts
+held frames while the camera stands still, so that a static scene does not
+burn into the estimate. The ports, the timing and every register not named
+here are those of revision A. What a held frame does in each phase is given
+in the block specification, section 20.
+
+5.1 Registers
+-------------
+
+Three registers change in revision B, as the table shows.
+
+=======  ======  ======  ==========================================
+Offset   Name    Access  Contents in revision B
+=======  ======  ======  ==========================================
+0x000    ID      RO      0x4E55_4302
+0x004    CMD     WO      bit 0 START, bit 1 CLEAR, bit 2 HOLD,
+                         bit 4 SENSOR
+0x008    STATUS  RO      bit 0 READY, bit 1 BUSY, bit 2 CLEARING,
+                         bit 3 SENSOR, bits 7:4 PHASE, bit 8 HOLD
+=======  ======  ======  ==========================================
+
+Revision A reads ID as 0x4E55_4301 and ignores CMD bit 2, so a START with
+HOLD set starts an ordinary frame there. Software reads ID before it sets
+HOLD.
+
+STATUS.HOLD is the CMD.HOLD of the running or last frame, in the same way as
+STATUS.SENSOR. It is loaded by every accepted START and by nothing else, and
+a core reset clears it. A refused write, a CLEAR, frame done and an APB reset
+leave it unchanged, so after frame done it still shows whether the last
+frame was held. STATUS.HOLD reads zero after a core reset until the first
+held frame starts.
+
+5.2 Commands
+------------
+
+A write to CMD is decoded as the table shows, when the block is READY and
+neither BUSY nor CLEARING. CMD.SENSOR chooses the sensor in every case.
+
+=====  =====  ====  ===========================================
+START  CLEAR  HOLD  Outcome
+=====  =====  ====  ===========================================
+1      0      0     ordinary frame, STATUS.HOLD = 0
+1      0      1     held frame, STATUS.HOLD = 1
+0      1      0     clear of the sensor's tables and means
+0      1      1     refused, ERROR.COMMAND
+0      0      1     refused, ERROR.COMMAND
+0      0      0     refused, ERROR.COMMAND
+1      1      0, 1  refused, ERROR.COMMAND
+=====  =====  ====  ===========================================
+
+While BUSY, while CLEARING and before READY, every write to CMD is refused
+with ERROR.COMMAND, whatever HOLD says. As in section 3, a refused write
+changes nothing but ERROR, so a CLEAR with HOLD set clears nothing and a
+refused START leaves the running frame, STATUS.SENSOR and STATUS.HOLD as
+they were. Bits 3 and 31:5 of CMD are reserved.
+
+5.3 Collisions and refusals
+---------------------------
+
+The rules of section 3 hold for held frames unchanged. The table adds the
+cases that HOLD brings.
+
+======================================  =====================================
+Case                                    Outcome
+======================================  =====================================
+START with HOLD while BUSY, CLEARING    refused, ERROR.COMMAND; the running
+or before READY                         frame keeps its own HOLD
+HOLD without START, with or without     refused, ERROR.COMMAND
+CLEAR
+TABLE_DATA access during a held frame   refused, ERROR.TABLE, as in any frame
+Write to WIDTH to TABLE_INDEX during a  refused, ERROR.CONFIG, as in any
+held frame                              frame
+core_rst_n during a held frame          as in section 4; tables and means
+                                        cleared, STATUS.HOLD reads 0
+apb_rst_n during a held frame           the frame goes on and stays held
+======================================  =====================================
+
+A held frame writes no table, but the tables still belong to the frame from
+START until frame done, so that one rule serves both kinds of frame.

@@ -512,3 +512,122 @@ passes in the project's own checkout), its release run says SIGNOFF PASS
 (29 checks passed, 5 not applicable), and every project check passes with
 the figures of release 1.3.
 ``signoff/pending`` is empty, and the README lists the known weaknesses.
+
+20 Revision B
+=============
+
+A scene-based estimator takes a static scene for fixed-pattern noise. While
+the camera stands still, every frame moves the offset tables and the
+residuals towards the scene, and the scene burns in. Revision B lets
+software hold the estimate while the correction goes on. A frame started
+with CMD.START and CMD.HOLD is a held frame. Revision B is otherwise
+revision A, the released block of release 1.4. The register changes (ID
+0x4E55_4302, CMD.HOLD, STATUS.HOLD) and the command rules are given in the
+interface specification, section 5.
+
+20.1 Held frame
+---------------
+
+A held frame runs every step of section 8 and both passes, and STATUS.PHASE
+shows phases 1 to 8 as for an ordinary frame. Every phase takes exactly as
+many cycles as in an ordinary frame of the same size and settings. Only the
+blends and the residual update differ, as the table shows.
+
+=====  ============================  ============================================
+Step   Phase                         Held frame
+=====  ============================  ============================================
+1      1 statistics pass             as usual
+2, 5   2, 5 weight                   as usual
+3, 6   3, 6 solve                    as usual
+4, 7   4, 7 blend                    words read and off_new and mu_next formed
+                                     as usual, but no table word and no stored
+                                     mean is written
+8      8 correction pass             c as usual, res_new = res
+=====  ============================  ============================================
+
+Both passes of a held frame therefore correct with the tables of sensor s as
+they stood at START, and the corrected pixel c of every output beat is that
+of section 3 with those tables. Every output residual equals its input
+residual (bits 15:0 of the input half), also where the update of section 3.1
+would have applied and where the residual is at -32768 or 32767. The output
+beat carries c and res. tuser, tlast, the latency bounds of section 9,
+ERROR.FRAMING and IRQ_STATUS.FRAME_DONE behave as for an ordinary frame.
+
+A held frame changes none of the state that a later frame reads (the offset
+tables of both sensors and the four stored means). An ordinary frame
+therefore gives the same output, tables and means whether or not held frames
+of either sensor ran before it, given the same input beats. Software that
+writes the output residuals of a held frame back to DRAM finds them
+unchanged.
+
+The hold is one flip-flop beside the sensor select. It is loaded with
+CMD.HOLD at every accepted START, cleared by the core reset, and read as
+STATUS.HOLD. It suppresses the table writes of the blend and the load of
+the stored means, and keeps the residual update from applying.
+
+20.2 Interactions
+-----------------
+
+The rules of revision A hold for held frames unchanged, so a held frame
+collides with other requests exactly as an ordinary frame does. The cases
+that users meet are listed below.
+
+* Sensor select. A held frame reads the tables of CMD.SENSOR, and neither
+  sensor's tables or means change.
+* CLEAR. A CLEAR is refused while any frame runs. A CLEAR with HOLD set is
+  refused at any time, and clears nothing. A held frame after a CLEAR
+  corrects with zero offsets and leaves them zero. A CLEAR leaves
+  STATUS.HOLD unchanged.
+* Refused command. A START, CLEAR or HOLD command while BUSY is refused
+  with ERROR.COMMAND, and the running frame keeps its own hold.
+* Core reset. A core reset in a held frame ends it as it ends an ordinary
+  frame. The reset clear zeroes both tables and the four stored means, and
+  STATUS.HOLD reads 0 afterwards.
+* APB reset. The core side and the frame go on, and the frame stays held.
+
+20.3 Verification
+-----------------
+
+The reference model takes the hold as a frame option (``hold``), off by
+default, and its ``holdtest`` command checks held frames against the
+per-element loops and checks the ordinary frames between them against the
+same frames run without the held ones. The revision B bench is the
+revision A bench with ID 0x4E55_4302 read wherever ID was read and with the
+additions below.
+
+The run ``test=hold`` runs the six frames of the sensors case with every
+check of ``test=sensors``. Before each ordinary frame it runs a held frame of
+that frame's sensor on that frame's input and, from the second on, a held
+frame of the other sensor on the previous frame's input, and one more held
+frame follows the last. Each of the twelve held frames is checked as listed
+below.
+
+* Every output beat equals c of section 3, computed by the bench from the
+  tables read back before the frame, with the input residual.
+* Both tables of both sensors and the four MEAN registers read back as
+  before the frame.
+* Without input gaps, the time from the statistics pass to the correction
+  pass equals that of the last ordinary frame.
+* START, START with HOLD, CLEAR and CLEAR with HOLD, a CLIP write and a
+  TABLE_DATA read are refused while the frame runs, and STATUS shows BUSY,
+  the sensor and HOLD before and after them.
+* After frame done, STATUS.HOLD stays set through a refused HOLD command.
+
+Four held frames run with random input gaps and output stalls, and one meets
+an APB reset in its statistics pass. Every ordinary frame is compared bit
+for bit with the case, so the held frames before it must have left the
+tables and means as the case expects, and it meets the same refusals with
+STATUS.HOLD clear. The run ends with a core reset in the correction pass of
+a held frame, after which STATUS.HOLD reads 0, the tables and means read
+zero and the first frame matches the case again.
+
+The run ``test=registers`` adds the refusal of CMD 0x04, 0x06, 0x07, 0x14,
+0x16 and 0x17, a held frame of the extremes case after its first frame,
+a refused CLEAR with HOLD after it, STATUS.HOLD through a CLEAR and the
+accesses refused during it, and a held frame from cleared tables before the
+core resets, after which STATUS reads READY alone.
+
+The sign-off command allows twelve bench runs, and revision A uses twelve.
+``test=hold`` keeps every check of ``test=sensors`` on the same ordinary
+frames, so it takes that run's place in the revision B run list, and the
+test ``sensors`` stays in the bench for single runs.

@@ -10,6 +10,7 @@ Usage::
     python3 model/nuc_model.py drift [--frames N] [--variant magnitude|halfup]
     python3 model/nuc_model.py tablemean [--frames N] [--variant sensor|shared]
     python3 model/nuc_model.py selftest
+    python3 model/nuc_model.py holdtest
 
 From Python, with model/ on the path::
 
@@ -19,11 +20,15 @@ From Python, with model/ on the path::
     output_beats = block.run_frame(0, input_beats)
     block.last.col.tau, block.last.row.u, block.last.c
 
+Revision B takes ``Block(revision="B")``, and ``run_frame(sensor, beats,
+hold=True)`` runs a held frame.
+
 Beats are 64-bit words as on the streams. ``drift`` and ``tablemean`` run the
 rule of the specification and then the rejected one (half-up rounding of the
 signed error, one stored mean per table). They exit with 0 only when the first
 passes and the second fails, or with ``--variant`` when that one run passes.
-``selftest`` compares the model with the per-element loops of ``nuc_scalar.py``.
+``selftest`` compares the model with the per-element loops of ``nuc_scalar.py``,
+and ``holdtest`` does the same with held frames between ordinary ones.
 """
 
 import argparse
@@ -57,7 +62,13 @@ MEAN_COL1   = 0x064
 MEAN_ROW0   = 0x068
 MEAN_ROW1   = 0x06C
 
-ID_VALUE = 0x4E554301
+ID_VALUE    = 0x4E554301
+ID_VALUES   = {"A": ID_VALUE, "B": 0x4E554302}
+
+CMD_START   = 1 << 0
+CMD_CLEAR   = 1 << 1
+CMD_HOLD    = 1 << 2
+STATUS_HOLD = 1 << 8
 
 RESET_VALUES = {
     IRQ_ENABLE:  0,
@@ -232,6 +243,7 @@ class Frame:
         self.row      = Direction("row")
         self.c        = None
         self.res_new  = None
+        self.hold     = False
         self.events   = Events()
 
 
@@ -244,13 +256,18 @@ class Block:
     residual_rounding selects the residual update: "magnitude" is the rule of
     the specification, "halfup" rounds the signed error. stored_means selects
     "sensor" (four means) or "shared" (one mean per table for both sensors).
+    revision "B" adds CMD.HOLD, STATUS.HOLD and its own ID to revision "A".
     """
 
-    def __init__(self, residual_rounding="magnitude", stored_means="sensor", count_events=True):
+    def __init__(self, residual_rounding="magnitude", stored_means="sensor", count_events=True,
+                 revision="A"):
         if residual_rounding not in ("magnitude", "halfup"):
             raise ValueError("residual_rounding: " + residual_rounding)
         if stored_means not in ("sensor", "shared"):
             raise ValueError("stored_means: " + stored_means)
+        if revision not in ID_VALUES:
+            raise ValueError("revision: " + revision)
+        self.revision          = revision
         self.residual_rounding = residual_rounding
         self.stored_means      = stored_means
         self.count_events      = count_events
@@ -261,6 +278,7 @@ class Block:
         self.error             = 0
         self.irq_status        = 0
         self.sensor            = 0
+        self.hold              = False
         self.last              = None
         self.events            = Events()
 
@@ -338,8 +356,9 @@ class Block:
         if offset == CMD:
             start = value & 1
             clear = (value >> 1) & 1
+            hold = (value >> 2) & 1 if self.revision == "B" else 0
             sensor = (value >> 4) & 1
-            if start == clear:
+            if start == clear or (hold and not start):
                 self.error |= ERR_COMMAND
                 return False
             if start:
@@ -392,11 +411,11 @@ class Block:
         """One APB read outside a frame, as (prdata, pslverr)."""
         offset &= 0xFFC
         if offset == ID:
-            return ID_VALUE, False
+            return ID_VALUES[self.revision], False
         if offset == CMD:
             return 0, False
         if offset == STATUS:
-            return 1 | (self.sensor << 3), False
+            return 1 | (self.sensor << 3) | (STATUS_HOLD if self.hold else 0), False
         if offset == ERROR:
             return self.error, False
         if offset == IRQ_STATUS:
@@ -559,6 +578,7 @@ class Block:
     # Blend
     # -------------------------------------------------------------------------
     def blend(self, frame, direction, entries, row, cfg, events):
+        """Blend of one direction. A held frame writes neither table nor stored mean."""
         n = direction.n
         index = self.mean_index(row, frame.sensor)
         stripe = direction.m - direction.u
@@ -569,25 +589,31 @@ class Block:
         if events is not None:
             events.ties("round:blend_" + direction.name, stripe, cfg["k_blend"])
             events.limits("sat16:blend_" + direction.name, value, -32768, 32767)
-        entries[:n] = sat16(value)
-        total = int(entries[:n].sum()) * recip(n)
+        formed = sat16(value)
+        total = int(formed.sum()) * recip(n)
         if events is not None:
             events.ties("round:mean_" + direction.name, np.array([total]), 28)
         mean_new = rshift_round(total, 28)
         assert -32768 <= mean_new <= 32767
-        self.means[index] = mean_new
+        if not frame.hold:
+            entries[:n] = formed
+            self.means[index] = mean_new
         direction.off_new = entries[:n].copy()
-        direction.mean_new = mean_new
+        direction.mean_new = self.means[index]
 
     # -------------------------------------------------------------------------
     # Frame
     # -------------------------------------------------------------------------
-    def run_frame(self, sensor, beats):
+    def run_frame(self, sensor, beats, hold=False):
         """Run steps 1 to 8 on one frame and return the output beats."""
+        if hold and self.revision != "B":
+            raise ValueError("held frames need revision B")
         cfg = self.config()
         frame = Frame(sensor, self.width, self.height)
+        frame.hold = bool(hold)
         events = frame.events if self.count_events else None
         self.sensor = sensor
+        self.hold = frame.hold
         frame.raw, frame.res_in = unpack_beats(beats, frame.width, frame.height)
 
         # Statistics pass
@@ -612,7 +638,10 @@ class Block:
 
         # Correction pass
         frame.c = self.correct(frame, frame.raw, frame.res_in, events, "correct")
-        frame.res_new = self.update_residuals(frame.c, frame.res_in, cfg, events)
+        if frame.hold:
+            frame.res_new = frame.res_in.copy()
+        else:
+            frame.res_new = self.update_residuals(frame.c, frame.res_in, cfg, events)
 
         self.irq_status |= 1
         self.events.update(frame.events)
@@ -783,6 +812,13 @@ def command_selftest(args):
     return 0 if failures == 0 else 1
 
 
+def command_holdtest(args):
+    import nuc_scalar
+    failures = nuc_scalar.holdtest(args.seed, args.frames)
+    print("holdtest: %s" % ("PASS" if failures == 0 else "FAIL, %d mismatches" % failures))
+    return 0 if failures == 0 else 1
+
+
 # -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
@@ -808,12 +844,17 @@ def main(argv=None):
     selftest.add_argument("--seed", type=int, default=1)
     selftest.add_argument("--frames", type=int, default=6)
 
+    holdtest = commands.add_parser("holdtest", help="held frames against per-element loops")
+    holdtest.add_argument("--seed", type=int, default=2)
+    holdtest.add_argument("--frames", type=int, default=6)
+
     args = parser.parse_args(argv)
     handlers = {
         "cycles":    command_cycles,
         "drift":     command_drift,
         "tablemean": command_tablemean,
         "selftest":  command_selftest,
+        "holdtest":  command_holdtest,
     }
     return handlers[args.command](args)
 

@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # nuc_scalar.py : per-element loops that cross-check the frame model
 # -----------------------------------------------------------------------------
-"""Element-by-element version of the frame model, for ``nuc_model.py selftest``.
+"""Element-by-element version of the frame model, for ``nuc_model.py selftest``
+and ``holdtest``.
 
 It keeps the offset tables as 128-bit macro words, decodes the registers
 itself and runs the solver in the sweep order of the hardware, so it shares
@@ -73,7 +74,7 @@ class ScalarBlock:
     # -------------------------------------------------------------------------
     # Frame
     # -------------------------------------------------------------------------
-    def run_frame(self, sensor, beats):
+    def run_frame(self, sensor, beats, hold=False):
         cfg = self.decode()
         width, height = cfg["width"], cfg["height"]
         raw = [[0] * width for _ in range(height)]
@@ -118,7 +119,7 @@ class ScalarBlock:
                 bins.append(min(31, (4 * abs(D[x])) // (N[x] << cfg["shift_col"])))
         tau_col = self.tau(bins, cfg["percentile"], cfg["shift_col"])
         u_col = self.solve(mc, tau_col, cfg["iter_col"], cfg)
-        self.blend(0, sensor, mc, u_col, cfg["k_blend"])
+        self.blend(0, sensor, mc, u_col, cfg["k_blend"], hold)
 
         # Row weight
         row_raw = [rr(R[y] * recip(width), 26) for y in range(height)]
@@ -126,7 +127,7 @@ class ScalarBlock:
         bins = [min(31, abs(mr[y + 1] - mr[y]) >> cfg["shift_row"]) for y in range(height - 1)]
         tau_row = self.tau(bins, cfg["percentile"], cfg["shift_row"])
         u_row = self.solve(mr, tau_row, cfg["iter_row"], cfg)
-        self.blend(1, sensor, mr, u_row, cfg["k_blend"])
+        self.blend(1, sensor, mr, u_row, cfg["k_blend"], hold)
 
         # Correction pass
         c = corrected()
@@ -142,6 +143,8 @@ class ScalarBlock:
                     d = 2 * line[xx] - left - right
                     a = rr(2 * abs(d), cfg["k_res"])
                     new = sat16(res[y][xx] + (a if d >= 0 else -a)) if abs(d) < 2 * cfg["t_edge"] else res[y][xx]
+                    if hold:
+                        new = res[y][xx]
                     beat |= (((line[xx] & 0xFFFF) << 16) | (new & 0xFFFF)) << (32 * half)
                 out.append(beat)
         record.update(M=M, tau_col=tau_col, tau_row=tau_row, u_col=u_col, u_row=u_row)
@@ -194,16 +197,18 @@ class ScalarBlock:
                 dual(j)
         return u
 
-    def blend(self, row, sensor, m, u, k_blend):
+    def blend(self, row, sensor, m, u, k_blend, hold=False):
         n = len(m)
         index = 2 * row + sensor
         mean = self.means[index]
         total = 0
         for i in range(n):
             value = sat16(self.get_entry(row, sensor, i) + rr(m[i] - u[i], k_blend) - mean)
-            self.set_entry(row, sensor, i, value)
+            if not hold:
+                self.set_entry(row, sensor, i, value)
             total += value
-        self.means[index] = rr(total * recip(n), 28)
+        if not hold:
+            self.means[index] = rr(total * recip(n), 28)
 
 
 # -----------------------------------------------------------------------------
@@ -281,4 +286,113 @@ def selftest(seed, frames):
             failures += len(bad)
             print("case %d frame %d sensor %d %dx%d: %s" % (case, index, sensor, width, height,
                                                            "match" if not bad else "MISMATCH " + " ".join(bad)))
+    return failures
+
+
+# -----------------------------------------------------------------------------
+# Held frames
+# -----------------------------------------------------------------------------
+def snapshot(block):
+    words = [block.table_word(row, a) for row in (0, 1) for a in range(256)]
+    return words, list(block.means)
+
+
+def command_refusals(block):
+    """Revision B refuses HOLD without START; names of the rules broken."""
+    bad = []
+    before = snapshot(block)
+    for value in (nm.CMD_HOLD, nm.CMD_HOLD | nm.CMD_CLEAR, nm.CMD_HOLD | nm.CMD_CLEAR | (1 << 4),
+                  nm.CMD_HOLD | nm.CMD_CLEAR | nm.CMD_START):
+        block.error = 0
+        if block.write_reg(nm.CMD, value) or block.error != nm.ERR_COMMAND:
+            bad.append("refusal_0x%02x" % value)
+    block.error = 0
+    if snapshot(block) != before:
+        bad.append("refused_clear")
+    if block.read_reg(nm.ID) != (nm.ID_VALUES["B"], False):
+        bad.append("id")
+    return bad
+
+
+def holdtest(seed, frames):
+    """Held frames between ordinary ones, against the loops and a block without them."""
+    rng = np.random.default_rng(seed)
+    failures = 0
+
+    # Revision A ignores CMD bit 2
+    block_a = nm.Block()
+    if not block_a.write_reg(nm.CMD, nm.CMD_CLEAR | nm.CMD_HOLD) or block_a.read_reg(nm.ID)[0] != nm.ID_VALUE:
+        print("revision A: CMD bit 2 or ID differs")
+        failures += 1
+
+    for case in range(6):
+        regs = random_regs(rng, case)
+        block = nm.Block(revision="B")
+        plain = nm.Block(revision="B")
+        scalar = ScalarBlock()
+        for offset, value in regs.items():
+            assert block.write_reg(offset, value), hex(offset)
+            assert plain.write_reg(offset, value), hex(offset)
+        scalar.regs = {offset: block.regs[offset] for offset in block.regs}
+        width, height = block.width, block.height
+
+        # Random starting tables
+        for sensor in range(2):
+            for row, count in ((0, 1024), (1, 768)):
+                for index in rng.choice(count, 40, replace=False):
+                    value = int(rng.integers(-3000, 3000))
+                    for model in (block, plain):
+                        model.write_reg(nm.TABLE_INDEX, (row << 13) | (sensor << 12) | int(index))
+                        model.write_reg(nm.TABLE_DATA, value & 0xFFFF)
+                    scalar.set_entry(row, sensor, int(index), value)
+
+        residuals = [rng.integers(-400, 400, (height, width)), np.zeros((height, width), np.int64)]
+        for index in range(frames):
+            sensor = (index + case) % 2
+
+            # Held frame of either sensor, residuals at the limits now and then
+            held_sensor = int(rng.integers(0, 2))
+            held_res = rng.integers(-2000, 2000, (height, width))
+            if case % 3 == 2:
+                held_res[rng.random((height, width)) < 0.1] = 32767
+                held_res[rng.random((height, width)) < 0.1] = -32768
+            beats = nm.pack_input(random_frame(rng, width, height, case), held_res)
+            before = snapshot(block)
+            out_model = block.run_frame(held_sensor, beats, hold=True)
+            out_scalar = np.array(scalar.run_frame(held_sensor, beats, hold=True), dtype=np.uint64)
+            halves = np.empty(out_model.size * 2, dtype=np.int64)
+            halves[0::2] = (out_model & np.uint64(0xFFFFFFFF)).astype(np.int64)
+            halves[1::2] = (out_model >> np.uint64(32)).astype(np.int64)
+            halves = halves.reshape(height, width)
+            checks = {
+                "output": np.array_equal(out_model, out_scalar),
+                "residual": np.array_equal(((halves & 0xFFFF) ^ 0x8000) - 0x8000, held_res),
+                "corrected": np.array_equal(halves >> 16, block.last.c_stats),
+                "tables": snapshot(block) == before,
+                "means": block.means == scalar.means,
+                "status": block.read_reg(nm.STATUS)[0] == (1 | (held_sensor << 3) | nm.STATUS_HOLD),
+            }
+            bad = [name for name, ok in checks.items() if not ok] + command_refusals(block)
+            failures += len(bad)
+            print("case %d held %d sensor %d %dx%d: %s" % (case, index, held_sensor, width, height,
+                                                         "match" if not bad else "MISMATCH " + " ".join(bad)))
+
+            # Ordinary frame, as if no held frame had run
+            beats = nm.pack_input(random_frame(rng, width, height, case), residuals[sensor])
+            out_model = block.run_frame(sensor, beats)
+            out_plain = plain.run_frame(sensor, beats)
+            out_scalar = np.array(scalar.run_frame(sensor, beats), dtype=np.uint64)
+            residuals[sensor] = block.last.res_new
+            checks = {
+                "output": np.array_equal(out_model, out_scalar) and np.array_equal(out_model, out_plain),
+                "tables": snapshot(block) == snapshot(plain),
+                "means": block.means == scalar.means == plain.means,
+                "col_words": all(block.table_word(0, a) == scalar.col_words[a] for a in range(256)),
+                "row_words": all(block.table_word(1, a) == scalar.row_words[a] for a in range(256)),
+                "status": block.read_reg(nm.STATUS)[0] == (1 | (sensor << 3)),
+            }
+            bad = [name for name, ok in checks.items() if not ok]
+            failures += len(bad)
+            print("case %d frame %d sensor %d %dx%d: %s" % (case, index, sensor, width, height,
+                                                          "match" if not bad else "MISMATCH " + " ".join(bad)))
     return failures

@@ -319,6 +319,7 @@ xcheck:
 
 model-check:
 	python3 model/nuc_model.py selftest
+	python3 model/nuc_model.py holdtest
 
 # Proof that surviving mutant 98 changes no output, under the one-pass rule
 # of the control (run record "Mutant 98"), and that rule asserted on the
@@ -335,16 +336,18 @@ pass-rule:
 	tests/pass_rule/run.sh
 
 # The README's test command
-ci: function xcheck model-check ci-flow
+ci: function revb-function xcheck model-check ci-flow
 
 # The whole sign-off: every stage to GDS, the sign-off command, and the
-# project's own checks on the final database Every check runs past a
-# failure of another, and the target fails if any of them failed.
+# project's own checks on the final database, then the same for revision B's
+# functional ECO on that database. Every check runs past a failure of
+# another, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan xcheck formal check-clock-tree clock-tree-map check-views targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 # The release bars on the layout that make signoff built. The command
@@ -352,7 +355,10 @@ signoff: gds
 # write, so it runs apart from the recording run.
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
+	status=0; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) --no-print-directory revb-release || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Project target checks
@@ -416,3 +422,4 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(SCAN_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(PLACE_DIR) \
 	  $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(FINAL_DIR) $(CHECK_DIR) $(STAMP_DIR) $(BUILD)/flow_early
 include flow/handoff.mk
+include eco/revb/revb.mk

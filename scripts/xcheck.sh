@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/xcheck
+out=${XCHECK_DIR:-build/xcheck}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
 # Kit SRAM models, with the OR of new and old data on a write removed and the
@@ -16,7 +17,7 @@ for macro in fakeram_256x64 fakeram_256x128; do
   grep -q "mem\[addr_in\] <= (wd_in);" "$out/$macro.v" || { echo "XCHECK FAIL: $macro model not corrected"; exit 1; }
 done
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 iverilog -g2012 -o "$out/xcheck.vvp" -s pertuis_nuc_xcheck_tb \
   tests/xcheck/pertuis_nuc_xcheck_tb.sv $files \
   rtl/models/fakeram7_64x256.v "$out/fakeram_256x64.v" "$out/fakeram_256x128.v" \

@@ -1,0 +1,338 @@
+# -----------------------------------------------------------------------------
+# eco_function.tcl : functional ECO on the final database
+# -----------------------------------------------------------------------------
+# The plan of flow/eco_plan.py names the cells to add, the pins to connect
+# anew and the registers to remove. Every other cell keeps its place, and
+# only the nets whose pins change are routed again.
+package require json
+source flow/corners.tcl
+read_db $::env(FEC_START_DB)
+set_platform_wires
+set ::clock_tree_built 1
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set out_dir $::env(FEC_DIR)
+set prefix  $::env(FEC_PREFIX)
+set dbu     [$block getDbUnitsPerMicron]
+
+# The global router starts from the routes of every net, written by a
+# session of its own (flow/extract.tcl), so that it routes only what changes
+grt::read_segments $::env(FEC_SEGMENTS)
+global_route -start_incremental
+
+source flow/eco_edit.tcl
+
+set stream [open $::env(FEC_PLAN)]
+set plan [json::json2dict [read $stream]]
+close $stream
+
+# -----------------------------------------------------------------------------
+# Start state
+# -----------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Netlist edits
+# -----------------------------------------------------------------------------
+if {[llength [dict get $plan remove]]} {
+  utl::error FLW 160 "the plan removes registers ([lrange [dict get $plan remove] 0 4]), which the ECO does not handle"
+}
+
+foreach name [dict get $plan nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 164 "net $name of the plan is already in the database"
+  }
+  odb::dbNet_create $block $name
+}
+
+# Each constant pin gets a tie cell of its own
+set ties 0
+set tie_cells [dict create 0 $::env(FEC_TIE_LOW) 1 $::env(FEC_TIE_HIGH)]
+proc resolve {reference} {
+  global block db prefix ties tie_cells added
+  lassign [split $reference :] kind name
+  switch -- $kind {
+    new - net {
+      return [find_net $name]
+    }
+    const {
+      lassign [dict get $tie_cells $name] master_name pin
+      set master [$db findMaster $master_name]
+      incr ties
+      set tie [odb::dbInst_create $block $master ${prefix}tie$ties]
+      set net [odb::dbNet_create $block ${prefix}tie${ties}_net]
+      [find_iterm $tie $pin] connect $net
+      lappend added $tie
+      return $net
+    }
+    default {
+      utl::error FLW 165 "net reference $reference of the plan is not understood"
+    }
+  }
+}
+
+set added {}
+foreach instance [dict get $plan instances] {
+  set name   [dict get $instance name]
+  set master [$db findMaster [dict get $instance master]]
+  if {$master eq "NULL"} {
+    utl::error FLW 166 "cell [dict get $instance master] of $name is not in the libraries"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 167 "instance $name of the plan is already in the database"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+}
+foreach instance [dict get $plan instances] {
+  set inst [find_inst [dict get $instance name]]
+  dict for {pin reference} [dict get $instance pins] {
+    [find_iterm $inst $pin] connect [resolve $reference]
+  }
+}
+
+# Endpoints take their new logic. An output port keeps its buffer, whose
+# input moves.
+set connected 0
+foreach connection [dict get $plan connect] {
+  set net [resolve [dict get $connection net]]
+  if {[dict exists $connection port]} {
+    set bterm [$block findBTerm [dict get $connection port]]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [llength [[$driver getInst] getITerms]] > 4} {
+      utl::error FLW 168 "output [dict get $connection port] is not driven by a buffer"
+    }
+    set iterm [find_iterm [$driver getInst] A]
+  } else {
+    set iterm [find_iterm [find_inst [dict get $connection instance]] [dict get $connection pin]]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr connected
+}
+utl::info FLW 169 "[llength $added] cells added, $connected endpoint pins connected anew"
+
+# A net of the release that gains inputs of new cells feeds them through a
+# buffer of its own beside its driver, so that its existing loads keep their
+# timing: the new inputs and wires on an address decode cost the STATUS read
+# 110 ps in a first trial
+set isolated 0
+set isolation_of {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![dict exists $pins_before [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+  set gained {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend gained $iterm
+    }
+  }
+  if {![llength $gained]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" && ![llength [$net getBTerms]]} continue
+  incr isolated
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(FEC_BUFFER) 0]] ${prefix}iso$isolated]
+  set branch [odb::dbNet_create $block ${prefix}iso${isolated}_net]
+  [find_iterm $buffer [lindex $::env(FEC_BUFFER) 1]] connect $net
+  [find_iterm $buffer [lindex $::env(FEC_BUFFER) 2]] connect $branch
+  foreach iterm $gained {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  if {$driver ne "NULL"} {
+    dict set isolation_of $buffer [$driver getInst]
+  }
+  lappend added $buffer
+}
+utl::info FLW 175 "$isolated nets of the release feed the new cells through a buffer"
+
+# -----------------------------------------------------------------------------
+# Placement of new cells
+# -----------------------------------------------------------------------------
+# A new cell starts at the centre of the placed cells that it connects to,
+# and a register or gate that has none yet takes the place of its peer
+proc centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+      set box [$other_inst getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+dict for {buffer driver} $isolation_of {
+  if {[$driver getPlacementStatus] eq "NONE"} continue
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $added {
+    if {[$inst getPlacementStatus] ne "NONE"} continue
+    set place [centre $inst]
+    if {$place eq ""} continue
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    utl::error FLW 170 "[$inst getName] connects to no placed cell"
+  }
+}
+
+# Clock pins follow their peers: the nearest register of the same gate, or a
+# named gate
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}
+}
+# A new clock gate joins the tree where the net is driven by a buffer with
+# several loads, above the delay pads: hung on the pad that fed its peer
+# alone, it made the pad 40 ps slower at SS and broke hold under the peer
+proc clock_attach {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set cell [[$driver getInst] getMaster]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {![string match HB* [$cell getName]] && $loads >= $::env(FEC_CLOCK_LOADS)} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+proc nearest_load {net inst} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set other [$iterm getInst]
+    if {$other eq $inst} continue
+    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+foreach clock [dict get $plan clock] {
+  set inst [find_inst [dict get $clock instance]]
+  set iterm [find_iterm $inst [dict get $clock pin]]
+  if {[dict exists $clock gate_net]} {
+    set net [find_net [dict get $clock gate_net]]
+  } else {
+    if {[dict exists $clock like]} {
+      set peer [find_inst [dict get $clock like]]
+    } else {
+      set peer ""
+      foreach name [dict get $clock like_any] {
+        set candidate [find_inst $name]
+        if {$peer eq "" || [distance $inst $candidate] < [distance $inst $peer]} {
+          set peer $candidate
+        }
+      }
+    }
+    set net [[find_iterm $peer [dict get $clock like_pin]] getNet]
+    if {[dict get $clock pin] eq "CLK" && [dict exists $clock like]} {
+      set net [clock_attach $net]
+      set nearest [nearest_load $net $inst]
+      if {$nearest ne ""} {
+        $inst setLocation {*}[$nearest getLocation]
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# -----------------------------------------------------------------------------
+# Logic that drives nothing
+# -----------------------------------------------------------------------------
+set removed {}
+set vacated {}
+for {set round 0} {1} {incr round} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] ne "CORE"} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getIoType] ne "OUTPUT"} {
+          incr loads
+        }
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {$outputs && !$loads && ![regexp {^(SDF|DFF|DLL|DHL|ASYNC|ICG)} [$master getName]]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend removed [$inst getName]
+    set box [$inst getBBox]
+    lappend vacated [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] R]
+    odb::dbInst_destroy $inst
+  }
+}
+set emptied 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+utl::info FLW 171 "[llength $removed] cells that drove nothing removed, $emptied nets with them"
+set report [open $out_dir/removed.txt w]
+puts $report [join [lsort $removed] \n]
+close $report
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+legalize $added $vacated eco
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+route_changes $pins_before eco
+
+# The cells of the ECO, for the repair session
+set own [open $out_dir/cells.txt w]
+foreach inst $added {
+  puts $own [$inst getName]
+}
+close $own

@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# eco_repair.tcl : timing repair of a functional ECO's own cells
+# -----------------------------------------------------------------------------
+# Reads the routed database of flow/eco_function.tcl, times it on extracted
+# parasitics, and repairs only the ECO's cells and the nets between them
+# when setup or hold falls below its margin. Every cell and net of the
+# release is left as it is.
+source flow/corners.tcl
+set out_dir $::env(FEC_DIR)
+read_db $out_dir/routed_eco.odb
+set_platform_wires
+set ::clock_tree_built 1
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set prefix $::env(FEC_PREFIX)
+set dbu    [$block getDbUnitsPerMicron]
+source flow/eco_edit.tcl
+
+# Parasitics, and the global routes of every net, from a session of its own,
+# since extraction drops the router's patches from the database in memory
+proc extract {db_file tag {segments {}}} {
+  global corner_names out_dir
+  set spef $out_dir/${tag}.spef
+  set inputs [list EXTRACT_DB=$db_file EXTRACT_SPEF=$spef]
+  if {$segments ne ""} {
+    lappend inputs EXTRACT_SEGMENTS=$segments
+  }
+  exec env {*}$inputs openroad -no_init -no_splash -exit \
+    -log $out_dir/extract_${tag}.log flow/extract.tcl > /dev/null 2>@ stderr
+  foreach corner $corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+extract $out_dir/routed_eco.odb routed $out_dir/routed.segments
+read_sdc $::env(SDC_FUNC)
+
+proc report_timing {file title} {
+  utl::redirectFileBegin $file
+  report_corners $title
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1
+  utl::redirectFileEnd
+}
+report_timing $out_dir/timing_routed.rpt "Timing after the ECO route, functional mode, extracted parasitics"
+
+set setup [sta::worst_slack -max -corner ss]
+set hold  [sta::worst_slack -min -corner ff]
+utl::info FLW 176 "after the ECO route: setup SS [format %.1f $setup] ps, hold FF [format %.1f $hold] ps"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set own {}
+set list [open $out_dir/cells.txt]
+foreach name [split [read $list] \n] {
+  if {$name ne ""} {
+    dict set own [find_inst $name] 1
+  }
+}
+close $list
+
+# Slew, capacitance and fanout first, then timing below its margins
+set touched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $own $inst]} {
+    $inst setDoNotTouch 1
+    lappend touched $inst
+  }
+}
+# A net that an ECO cell drives stays open to repair, even where it reaches
+# a pin of the release (an SRAM's write enable)
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $own [$driver getInst]]} continue
+  foreach iterm [$net getITerms] {
+    if {![dict exists $own [$iterm getInst]]} {
+      $net setDoNotTouch 1
+      lappend touched $net
+      break
+    }
+  }
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+grt::read_segments $out_dir/routed.segments
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {$setup < $::env(FEC_SETUP_MARGIN) || $hold < $::env(FEC_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(FEC_HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(FEC_SETUP_MARGIN) -skip_last_gasp
+}
+foreach object $touched {
+  $object setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+}
+utl::info FLW 177 "repair: [llength $repaired] cells added or resized among the ECO's own"
+
+if {[llength $repaired]} {
+  legalize $repaired {} repair
+  route_changes $pins_before repair $repaired
+  set final $out_dir/routed_repair.odb
+} else {
+  set final $out_dir/routed_eco.odb
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+# A repaired database is timed again in a session of its own
+if {[llength $repaired]} {
+  exec env EXTRACT_DB=$final EXTRACT_SPEF=$out_dir/repaired.spef openroad -no_init -no_splash -exit \
+    -log $out_dir/extract_repaired.log flow/extract.tcl > /dev/null 2>@ stderr
+  exec env STA_DB=$final STA_SPEF=$out_dir/repaired.spef STA_REPORT=$out_dir/timing_after.rpt \
+    openroad -no_init -no_splash -exit -log $out_dir/timing_after.log flow/eco_timing.tcl > /dev/null 2>@ stderr
+} else {
+  report_timing $out_dir/timing_after.rpt "Timing after the ECO, functional mode, extracted parasitics"
+}
+set report [open $out_dir/timing_after.rpt]
+set text [read $report]
+close $report
+if {![regexp -line {^ss\s+(\S+)\s+\S+\s+(\S+)} $text -> setup_ss hold_ss] ||
+    ![regexp -line {^ff\s+(\S+)\s+\S+\s+(\S+)} $text -> setup_ff hold_ff]} {
+  utl::error FLW 178 "no corner table in $out_dir/timing_after.rpt"
+}
+utl::info FLW 179 "after the ECO: setup SS $setup_ss ps, hold FF $hold_ff ps"
+if {$setup_ss < 0 || $setup_ff < 0 || $hold_ss < 0 || $hold_ff < 0} {
+  utl::error FLW 180 "the ECO leaves negative slack (setup SS $setup_ss, hold FF $hold_ff ps)"
+}
+file copy -force $final $out_dir/$::env(DESIGN_TOP).odb

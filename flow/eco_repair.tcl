@@ -61,15 +61,28 @@ foreach name [split [read $list] \n] {
 close $list
 
 # Slew, capacitance and fanout first, then timing below its margins
+# A net that an ECO cell drives stays open to repair, even where it reaches
+# a pin of the release (an SRAM's write enable), and so do the release cells
+# that it reaches: the resizer inserts no buffer ahead of a load pin that is
+# not to be touched (RSZ-3006 in run B5). No release cell may change all the
+# same, which is checked after the repair.
+set open_loads {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $own [$driver getInst]]} {
+    foreach iterm [$net getITerms] {
+      dict set open_loads [$iterm getInst] 1
+    }
+  }
+}
 set touched {}
 foreach inst [$block getInsts] {
-  if {![dict exists $own $inst]} {
+  if {![dict exists $own $inst] && ![dict exists $open_loads $inst]} {
     $inst setDoNotTouch 1
     lappend touched $inst
   }
 }
-# A net that an ECO cell drives stays open to repair, even where it reaches
-# a pin of the release (an SRAM's write enable)
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set driver [$net getFirstOutput]
@@ -107,6 +120,9 @@ set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && ![dict exists $own $inst]} {
+      utl::error FLW 181 "repair changed $name of the release to [[$inst getMaster] getName]"
+    }
     lappend repaired $inst
   }
 }

@@ -128,6 +128,20 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 177 "repair: [llength $repaired] cells added or resized among the ECO's own"
 
+# The resizer places its buffers along the net, over an SRAM too, so each
+# new buffer starts at its driver and is legalized from there
+foreach inst $repaired {
+  if {[dict exists $masters_before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] ne "NONE"} {
+      $inst setLocation {*}[[$driver getInst] getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    break
+  }
+}
 if {[llength $repaired]} {
   legalize $repaired {} repair
   route_changes $pins_before repair $repaired

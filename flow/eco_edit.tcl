@@ -124,7 +124,11 @@ proc legalize {cells vacated tag} {
     set master [$db findMaster FILLERxp5_ASAP7_75t_$vt]
     for {set x $x0} {$x < $x1} {incr x $site_width} {
       if {[covers $boxes $x $y0 [expr {$x + $site_width}] $y1]} continue
+      # A later session counts on from the fillers of an earlier one
       incr filled
+      while {[$block findInst ${prefix}fill$filled] ne "NULL"} {
+        incr filled
+      }
       incr sites
       set inst [odb::dbInst_create $block $master ${prefix}fill$filled]
       $inst setOrient [dict get $row_orients $y0]

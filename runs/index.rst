@@ -583,6 +583,128 @@ core area, and the cell count is of placed cells without taps.
      - 52,931
      - `release-1.4.rst`_
 
+   * - P1
+     - R10 routed database, ECO_ROUTE_ALL = 0, 4 threads
+     - ECO: FLW-0116, 336 markers after 3 attempts (as R10)
+     - not timed
+     - 
+     - 
+     - 
+     - 336
+     - 34,333
+     - 52,931
+     - `eco-route.rst`_
+   * - P2
+     - P1 before the detailed route, new session
+     - detailed route: DRT-1231 at 90% of the first iteration, 336 markers counted there
+     - not timed
+     - 
+     - 
+     - 
+     - 336
+     - 34,333
+     - 52,931
+     - `eco-route.rst`_
+   * - P3
+     - P1 second attempt alone, new session (429 nets)
+     - detailed route clean in the 3rd iteration
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 34,333
+     - 52,931
+     - `eco-route.rst`_
+   * - P4
+     - R10 ECO, local route, one session an attempt
+     - ECO clean in 2 attempts, 429 nets routed again, 16 others moved
+     - +3.4
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 52,931
+     - `eco-route.rst`_
+   * - P5
+     - as P4, ECO_HOLD_MARGIN = 9
+     - ECO clean in 1 attempt, 55 buffers, 2,778 nets
+     - +3.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `eco-route.rst`_
+   * - B1
+     - release 1.4 final database, revision B first plan, by hand
+     - functional ECO routed, 359 nets
+     - -110.9
+     - -1,557.6
+     - -3.4 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `revision-b.rst`_
+   * - B2
+     - B1 with isolation buffers and the gate above the pads
+     - functional ECO routed, 487 nets
+     - +4.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - not counted
+     - `revision-b.rst`_
+   * - B3
+     - make revb-eco, revb-handoff and the sign-off command
+     - frozen passes; equiv (16 registers) and slew (1 pin) fail
+     - +4.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 53,109
+     - `revision-b.rst`_
+   * - B4
+     - B3 with the RTL comparison and whole copies
+     - equiv (9 registers) and slew (9 pins) fail
+     - +1.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 53,262
+     - `revision-b.rst`_
+   * - B5
+     - repair session again on R14's routed database
+     - repair 8 buffers in 5 nets, after two stops
+     - +2.1 (before repair)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - not finished
+     - 34,333
+     - not counted
+     - `revision-b.rst`_
+   * - R14
+     - 3a527e4 and later, revision B from R13's build
+     - running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,333
+     - 
+     - `revision-b.rst`_
+
 .. _place-lanes.rst: place-lanes.rst
 .. _closure.rst: closure.rst
 .. _cts-route-first.rst: cts-route-first.rst
@@ -594,3 +716,5 @@ core area, and the cell count is of placed cells without taps.
 .. _idle-power.rst: idle-power.rst
 .. _repeatability.rst: repeatability.rst
 .. _release-1.4.rst: release-1.4.rst
+.. _eco-route.rst: eco-route.rst
+.. _revision-b.rst: revision-b.rst

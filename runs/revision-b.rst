@@ -1,0 +1,140 @@
+..
+   -----------------------------------------------------------------------------
+   revision-b.rst : revision B, the functional ECO on release 1.4
+   -----------------------------------------------------------------------------
+
+=====================================
+Revision B: functional ECO runs
+=====================================
+
+1 Method
+========
+
+Revision B is release 1.4's final database changed by ``make revb-eco``.
+The patch (``eco/revb/rtl.patch``) is applied to a copy of the RTL and
+synthesized with the frozen script and settings into ``build/revb/synth``.
+``flow/eco_rtl_diff.tcl`` then proves, register by register, which next
+states the patch moves: both RTL versions are elaborated as synthesis reads
+them, only register outputs, ports and macro inputs keep their names, the
+macro outputs become inputs of the same name in both, and Yosys's
+``equiv_simple`` leaves unproved exactly the registers whose next state
+differs. ``flow/eco_plan.py`` pairs registers, ports and macros of the new
+netlist with the layout's by name, clock gates by the registers under
+them at the same depth, and gives every net of both netlists a signature
+from the same 4,096 random values at the register outputs, inputs and macro
+outputs. An endpoint (register input, clock-gate enable, macro input,
+output) whose signature differs, or whose register the RTL comparison
+names, gets the new netlist's logic, copied down to nets whose signature
+the layout already has. Where the RTL comparison names a register whose
+signature did not move, the change sits under a rare condition, and its
+logic is copied whole down to registers and ports.
+
+The plan is applied to the final database by ``flow/eco_function.tcl``.
+New cells start at the centre of the cells they connect to. A release net
+that gains inputs of new cells feeds them through a buffer of its own,
+placed beside its driver, and an input pin that drives one buffer is read
+after the buffer. A new clock gate joins the tree where its peer's branch is
+driven by a buffer with four loads or more, above the delay pads, and starts
+at the nearest load of that net. Logic that drives nothing is removed.
+Fillers within 3 um of a new cell give way, every start cell is locked
+while the new ones are legalized, the fillers that no new cell covers come
+back with their names and places, and one-site fillers fill the sites
+left. The global router starts from the routes of every net and routes
+only the nets whose pins changed; every other net keeps its wires and its
+guides, and each detailed-route attempt runs in a session of its own
+(``flow/eco_route.tcl``, run record *Runs P1 to P4*). ``flow/eco_repair.tcl``
+then times the result on extracted parasitics and repairs slew, load and,
+below the margins, timing, with every cell and net of the release that the
+ECO does not drive set not to be touched.
+
+2 Targets
+=========
+
+The ECO's own targets were set from the plan of the patch before the
+layout run R14, and stand as goals in ``signoff/pertuis_nuc_revb.toml``.
+The plan copies 349 cells from the resynthesized netlist (the register
+``u_control.hold_q``, its clock gate and 347 logic cells) and reads 164
+nets of the release, each of which gets one isolation buffer. Twenty cells
+are allowed for timing repair. The replaced logic is taken to be no larger
+than its copy, every start cell stays in place, and each added cell joins
+at most three nets that it did not create.
+
+=================  =======  ===========================================
+Figure             Bound    Derivation
+=================  =======  ===========================================
+cells_added        533      349 copied + 164 isolation buffers + 20 repair
+cells_removed      349      replaced logic no larger than its copy
+cells_moved        0        every start cell locked
+cells_resized      0        no start cell may change
+nets_rerouted      1,599    three nets for each added cell
+=================  =======  ===========================================
+
+3 Runs
+======
+
+Every trial ran on release 1.4's final database (R12's layout, which R13
+made again byte for byte). B1 and B2 ran the stage's script by hand on a
+plan from an earlier synthesized netlist of the patch, B3 and B4 ran
+``make revb-eco`` and the later stages, and B5 ran B4's repair session again
+by hand on the routed database of run R14. R14 runs ``make revb-handoff``,
+``make revb-signoff`` and ``make revb-release`` in R13's build.
+
+====  =====================================  ==================================================
+Run   Change                                 Outcome
+====  =====================================  ==================================================
+B1    first plan (190 cells copied), new     route clean in 4 iterations, 359 nets; setup SS
+      gate on its peer's clock net           -110.9 ps, hold FF -3.4 ps
+B2    isolation buffers (128), new gate      route clean, 487 nets; setup SS +4.9 ps, hold FF
+      above the delay pads                   +5.2 ps
+B3    ``make revb-eco``, route attempts in   frozen passes (320 added, 142 removed, 0 moved,
+      sessions of their own, repair session  710 nets); equiv fails on 16 registers, slew on
+                                             one ECO cell (361.8 ps)
+B4    registers from the RTL comparison,     343 + 163 cells, 175 removed, 722 nets; setup SS
+      copied whole where signatures hide     +1.8 ps; equiv fails on 9 registers, slew on 9
+      the change, repair of slew             pins; the repair left every net with a release
+                                             pin alone
+B5    repair: nets that ECO cells drive      8 buffers in 5 nets; stopped first on RSZ-3006,
+      open, buffers started at their         then on a filler name, both fixed
+      drivers, free filler names
+R14   the above from R13's build             not finished when this record was written
+====  =====================================  ==================================================
+
+B1's setup miss was an address decode (``_42627_``) that gained the new
+logic's inputs: 22 loads, 14.4 fF and 226 ps of slew, where release 1.4
+has 12 loads on the path into ``u_control.ack_rdata_q[7]`` with 10.3 ps of
+slack. Its hold miss came from the new clock gate, hung on the delay pad
+``ctree_core_clk_pad_421``, which had fed its peer ``_79656_`` alone: the
+pad grew 40 ps slower at SS, and ``u_control.table_index_q[6]`` under the
+peer moved from 311.6 to 363.7 ps of clock latency.
+
+.. code-block:: text
+
+   B1  u_control.ack_rdata_q[7]$_DFF_P_/D   -110.9 (VIOLATED)   _42627_/Y fanout 22, 14.4 fF, 226.3 ps
+   B1  u_control.table_index_q[6]$_DFF_P_/SI  -3.4 (VIOLATED)   clock 230.7 ps at FF against 172.7
+   B2  core_clk setup SS +4.9 ps, hold FF +5.2 ps
+   B3  FAIL equiv registers: 16 of 8936 registers' next states differ: u_control.ack_error_q,
+       u_control.clear_active_q, u_control.clear_all_q, u_control.clear_index_q[0] ...
+   B4  FAIL equiv registers: 9 of 8936: u_control.clear_index_q[0] to [7] and 1 more
+   B4  FAIL slew/func/SS: 9 pins over; worst eco_cell320/Y 0.396 ns (at most 0.32)
+   B5  [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_net327
+
+B3's sixteen registers change only when a write to CMD carries HOLD without
+START or CLEAR with HOLD, a condition that none of the 4,096 random values
+met, so their signatures stayed equal and their logic was taken from the
+layout unchanged. The RTL comparison names 98 registers whose next state
+moves (the stored means, the edge limit, the read data, the clear
+sequencer and the error bits). B4 copied the registers' own inputs whole,
+but took the enable of the clock gate over ``u_control.clear_index_q`` from
+the layout by its signature; the gate enables of such registers are now
+copied whole as well. B4 also read the core_rst_n pin itself through the
+copied reset multiplexer, 13.0 fF in the models against 1.8 fF; an input
+that drives one buffer is now read after it.
+
+4 Not checked
+=============
+
+No run has yet finished the revision's sign-off: equivalence with the
+resynthesized netlist, RTL comparison, gate-level simulation, crossings,
+timing at every corner, power, IR, DRC and LVS, the project's checks on the
+revision's layout, and the release bars. The new register is not on a scan
+chain; the gated-flop and scan-shift checks were not run on the revision.

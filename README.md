@@ -16,7 +16,9 @@ and OpenROAD Tcl flow driven by make.
 from a clean clone of it with an empty build folder, and then `make
 release`: the sign-off command's recording run says SIGNOFF PASS (28 checks
 passed, 6 not applicable), the release run says SIGNOFF PASS (29 passed,
-record 23 of 23, 5 not applicable), and every project check passes. `signoff/pending` is empty.** The lock check is not
+record 23 of 23, 5 not applicable), and every project check passes.
+`signoff/pending` holds no row of release 1.4; its rows are revision B's
+(below).** The lock check is not
 applicable in a clone with no locked copy beside it; in the project's own
 checkout `signoff run signoff/pertuis_nuc.toml --only lock` passes. The RTL
 is frozen (commit 20244ec; block specification, section 14) and has not
@@ -82,12 +84,16 @@ Sign-off command on R13 (recording run): size, design, bench (16 items), coverag
 - Repeatability is shown at 8 threads (THREADS) on this machine, by four
   empty builds (R10, R11, R12, R13); another thread count was not tried, and
   the detailed router's result may depend on it.
-- The ECO's whole-block route costs about 15 minutes whenever the ECO
-  changes a cell, and it moves the timing of every net a little (R10:
+- The timing ECO's whole-block route costs about 15 minutes whenever the
+  ECO changes a cell, and it moves the timing of every net a little (R10:
   setup at SS +3.4 ps before the ECO, +4.3 ps after; hold at FF +4.2 and
-  +3.8 ps). Why the detailed router left the markers around the changed
-  cells in place, rather than moving the fixed wires beside them, was not
-  traced in the router; the record gives what was run.
+  +3.8 ps). The markers that had made the local route look stuck were
+  traced since: they were left in the router by an attempt that DRT-1231
+  had stopped, and a second detailed route in the same session kept
+  reporting them (run record *Runs P1 to P4*). A local route with each
+  attempt in a session of its own (`flow/eco_route.tcl`) ended clean on
+  R10's case; the release keeps its whole-block route so that its layout
+  does not move, and revision B's ECO routes locally with the procedure.
 - Mutant 98 (`pixel_valid` stuck at 1 in the load of `hold_last`) survives
   the bench. `make formal` proves by k-induction that it changes no output as
   long as the control runs one pass at a time. As a free module it is not
@@ -112,6 +118,54 @@ Sign-off command on R13 (recording run): size, design, bench (16 items), coverag
 - The clock-tree figures by unit, the port means and the port hold margins
   come from `make boundary-report`, which reports and judges nothing.
 
+## Revision B (held frames)
+
+Revision B adds CMD.HOLD: a frame started with START and HOLD runs as
+usual and outputs corrected pixels, but passes every residual through and
+writes no offset table and no stored mean, so that software can hold the
+estimate while the camera stands still (block specification, section 20;
+interface specification, section 5; ID 0x4E55_4302). The frozen design is
+unchanged and `make` still rebuilds release 1.4. Revision B is a functional
+ECO on release 1.4's final database: the RTL and bench changes are patches
+in `eco/revb/` that `make revb-source` applies to a copy, and `make
+revb-eco` resynthesizes the copy with the frozen script, proves which
+registers the patch changes, brings the changed logic into the routed
+database with every start cell locked, routes only the nets whose pins
+changed and repairs only its own cells (run record *Revision B*). Its
+sign-off configuration is `signoff/pertuis_nuc_revb.toml`, and `make
+signoff` and `make release` run it after the release's.
+
+**Revision B is not signed off.** Its function passes the sign-off
+command's lock, design, bench (test=hold among the runs), coverage and
+mutant checks in CI. Its layout ran through the ECO in trial runs B1 to B5
+on release 1.4's final database, and the run from the release's clean
+build (R14) had not finished when this was written. What was seen:
+
+| Figure or check | Target | Trial runs B3 to B5 | Status |
+|---|---|---|---|
+| Cells added | <= 533 (from the plan) | 320 (B3, sign-off figure); 506 (B4) and 514 (B5) by the stage's count | met in trials |
+| Cells removed | <= 349 | 142 (B3, sign-off figure); 175 (B4) by the stage's count | met in trials |
+| Cells moved | 0 | 0 (B3, sign-off figure) | met in trials |
+| Nets routed again | <= 1,599 | 710 (B3, sign-off figure); 722 with new pins (B4) by the stage's count | met in trials |
+| Detailed route | local, no marker | one attempt, no marker (B2 to B5) | met in trials |
+| Setup SS / hold FF after the ECO | >= 0 | +2.1 / +5.2 ps (B5, release 1.4: +5.0 / +5.2) | met in trials |
+| Frozen (ports, pins, pin order, outline, placement, clock tree) | pass with listed exceptions | pass (B3, B4) | met in trials |
+| Equivalence with the resynthesized netlist | pass | fail in B3 (16 registers) and B4 (9 registers) | open |
+| Slew limit | 320 ps | fail in B3 and B4 (ECO cells on long nets) | open |
+| Every other target | as release 1.4 | not run on a finished ECO | open |
+
+B3 and B4 missed equivalence because some changes sit under a rare
+condition (a register write that also needs an address and data bits),
+which random signatures do not see; the ECO now takes the changed registers
+from a proof on the two RTL versions and copies their logic whole. B4 and
+B5 also taught the repair to reach the ECO's own nets into release pins and
+to legalize the resizer's buffers. In B4 the copied reset multiplexer read
+the core_rst_n pin itself and raised its capacitance in the models from
+1.8 to 13.0 fF; an input that drives one buffer is now read after it. What
+changes for integration, once revision B is signed off: nothing at the pins
+or in the LEF abstract (B3 and B4 wrote it byte for byte as release 1.4's),
+a few entries of the timing models, and the GDS.
+
 ## Hand-off
 
 `make handoff` builds the hand-off views from the final database into
@@ -132,11 +186,12 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL (the command compares the locked limits only where the
+checks on the RTL of the release and of revision B (the command compares the locked limits only where the
 lock stands beside the checkout, and reports the lock check as not
 applicable elsewhere), the project's four-state reset simulation, the model's
 self-test, and the flow through placement with its design, floorplan and
-early sign-off checks. It takes about 10 minutes.
+early sign-off checks. It took 17 minutes on this machine at commit
+3a527e4.
 
 The flow stages are `make synth scan floorplan grid place cts groute route
 eco recover final gds`. Each stage writes a checkpoint under `build/` and
@@ -159,6 +214,12 @@ sign-off run about 22 minutes and the project checks about 18 more; in run
 R13, beside other runs of up to 12 threads, `make signoff` took 2 hours 29
 minutes in all. `STAGE=place` runs the target checks on the placed database.
 
+Revision B's stages are `make revb-source revb-synth revb-eco revb-final
+revb-gds revb-handoff`, each in `build/revb/`, and `make revb-signoff`
+runs its sign-off and the project's checks on its layout (`revb-checks`).
+`make revb-views revb-except` copy its views and its frozen exception list
+into the repository after a finished run.
+
 ## Required tools
 
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
@@ -180,10 +241,12 @@ minutes in all. `STAGE=place` runs the target checks on the placed database.
 | `tests/xcheck/` | four-state reset simulation |
 | `tests/formal/` | formal check of mutant 98 |
 | `tests/pass_rule/` | the one-pass rule asserted on the bench's runs |
+| `tests/review_revb/` | the review's probes of revision B |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | flow scripts, one a stage, `handoff.mk` and `settings.mk` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `views/` | committed LEF abstract and Liberty models (written by `make handoff`) |
+| `eco/revb/` | revision B: RTL and bench patches, design description, make rules |
 | `doc/` | specification, interface, implementation and integration notes, design review |
 | `runs/` | table of runs, their records, pictures and report excerpts |

@@ -555,6 +555,12 @@ def main():
         if key not in layout_ends:
             if name == "port" or name in added_registers:
                 changed.append((key, net))
+                # New logic has nothing in the layout to compare with, so
+                # a signature cannot tell a rare condition (START accepted)
+                # from another net's: run R14 took the hold register's load
+                # condition from the layout that way
+                if name in added_registers:
+                    hidden.add(key)
             else:
                 lines.append(f"  unpaired endpoint {name}/{pin}")
                 changed.append((key, net))
@@ -718,7 +724,7 @@ def main():
             elif net.startswith("1'b"):
                 instance["pins"][pin] = "const:" + net[-1]
             else:
-                connected = layout_net(net)
+                connected = layout_net(net, True)
                 instance["pins"][pin] = ("new:" if connected in plan["nets"] else "net:") + connected
         plan["instances"].append(instance)
 
@@ -739,7 +745,7 @@ def main():
         if enable.startswith("1'b"):
             instance["pins"]["ENA"] = "const:" + enable[-1]
         else:
-            connected = layout_net(enable)
+            connected = layout_net(enable, True)
             instance["pins"]["ENA"] = ("new:" if connected in plan["nets"] else "net:") + connected
         plan["instances"].append(instance)
         plan["clock"].append({"instance": instance["name"], "pin": "CLK", "like": like, "like_pin": "CLK"})

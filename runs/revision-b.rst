@@ -50,24 +50,28 @@ ECO does not drive set not to be touched.
 2 Targets
 =========
 
-The ECO's own targets were set from the plan of the patch before the
-layout run R14, and stand as goals in ``signoff/pertuis_nuc_revb.toml``.
-The plan copies 349 cells from the resynthesized netlist (the register
-``u_control.hold_q``, its clock gate and 347 logic cells) and reads 164
+The ECO's own targets are set from the plan of the patch before each layout
+run, and stand as goals in ``signoff/pertuis_nuc_revb.toml``. The plan of
+run R15 copies 360 cells from the resynthesized netlist (the register
+``u_control.hold_q``, its clock gate and 358 logic cells) and reads 162
 nets of the release, each of which gets one isolation buffer. Twenty cells
 are allowed for timing repair. The replaced logic is taken to be no larger
 than its copy, every start cell stays in place, and each added cell joins
-at most three nets that it did not create.
+at most three nets that it did not create. R14's plan (349 cells, 164 nets)
+gave 533, 349 and 1,599.
 
 =================  =======  ===========================================
 Figure             Bound    Derivation
 =================  =======  ===========================================
-cells_added        533      349 copied + 164 isolation buffers + 20 repair
-cells_removed      349      replaced logic no larger than its copy
+cells_added        542      360 copied + 162 isolation buffers + 20 repair
+cells_removed      360      replaced logic no larger than its copy
 cells_moved        0        every start cell locked
 cells_resized      0        no start cell may change
-nets_rerouted      1,599    three nets for each added cell
+nets_rerouted      1,626    three nets for each added cell
 =================  =======  ===========================================
+
+The bounds were first derived after the trial runs B1 to B4 had been seen,
+so they are not blind to them.
 
 3 Runs
 ======
@@ -94,9 +98,15 @@ B4    registers from the RTL comparison,     343 + 163 cells, 175 removed, 722 n
       the change, repair of slew             pins; the repair left every net with a release
                                              pin alone
 B5    repair: nets that ECO cells drive      8 buffers in 5 nets; stopped first on RSZ-3006,
-      open, buffers started at their         then on a filler name, both fixed
-      drivers, free filler names
-R14   the above from R13's build             not finished when this record was written
+      open, buffers started at their         then on a filler name, both fixed; stopped by
+      drivers, free filler names             hand once R14 reached the same repair
+R14   the above, from R13's build            349 + 164 cells, 179 removed, 731 nets in one
+      (24735c6)                              attempt, repair 8 buffers in 13 nets; setup SS
+                                             +2.1 ps, hold FF +5.2 ps; rebuilt, frozen,
+                                             electrical, slack, corners, lvs, routing pass;
+                                             equiv fails on u_control.hold_q alone
+R15   new register and gate enable copied    running when recorded
+      whole (805c26c), from R13's build
 ====  =====================================  ==================================================
 
 B1's setup miss was an address decode (``_42627_``) that gained the new
@@ -126,15 +136,20 @@ moves (the stored means, the edge limit, the read data, the clear
 sequencer and the error bits). B4 copied the registers' own inputs whole,
 but took the enable of the clock gate over ``u_control.clear_index_q`` from
 the layout by its signature; the gate enables of such registers are now
-copied whole as well. B4 also read the core_rst_n pin itself through the
+copied whole as well. R14 missed only the new register: its load
+condition (START accepted, or reset) had been taken from a layout net by
+its signature, although new logic has nothing in the layout to be compared
+with, so the inputs of added registers and the enable of a new clock gate
+are now copied whole (R15). B4 also read the core_rst_n pin itself through the
 copied reset multiplexer, 13.0 fF in the models against 1.8 fF; an input
 that drives one buffer is now read after it.
 
 4 Not checked
 =============
 
-No run has yet finished the revision's sign-off: equivalence with the
-resynthesized netlist, RTL comparison, gate-level simulation, crossings,
-timing at every corner, power, IR, DRC and LVS, the project's checks on the
-revision's layout, and the release bars. The new register is not on a scan
+No run has yet passed the revision's whole sign-off. R14 passed every
+check that had finished when this was recorded except equivalence; its RTL
+comparison, gate-level simulation, power, IR, DRC and mutant runs, the
+project's checks on its layout and the release bars had not finished, and
+R15 was running. The new register is not on a scan
 chain; the gated-flop and scan-shift checks were not run on the revision.

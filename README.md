@@ -138,33 +138,34 @@ signoff` and `make release` run it after the release's.
 **Revision B is not signed off.** Its function passes the sign-off
 command's lock, design, bench (test=hold among the runs), coverage and
 mutant checks in CI. Its layout ran through the ECO in trial runs B1 to B5
-on release 1.4's final database, and the run from the release's clean
-build (R14) had not finished when this was written. What was seen:
+and in run R14 from release 1.4's clean build (R13's), and run R15, with
+the last fix, was running when this was written. R14's figures against the
+targets:
 
-| Figure or check | Target | Trial runs B3 to B5 | Status |
+| Figure or check | Target | Run R14 | Status |
 |---|---|---|---|
-| Cells added | <= 533 (from the plan) | 320 (B3, sign-off figure); 506 (B4) and 514 (B5) by the stage's count | met in trials |
-| Cells removed | <= 349 | 142 (B3, sign-off figure); 175 (B4) by the stage's count | met in trials |
-| Cells moved | 0 | 0 (B3, sign-off figure) | met in trials |
-| Nets routed again | <= 1,599 | 710 (B3, sign-off figure); 722 with new pins (B4) by the stage's count | met in trials |
-| Detailed route | local, no marker | one attempt, no marker (B2 to B5) | met in trials |
-| Setup SS / hold FF after the ECO | >= 0 | +2.1 / +5.2 ps (B5, release 1.4: +5.0 / +5.2) | met in trials |
-| Frozen (ports, pins, pin order, outline, placement, clock tree) | pass with listed exceptions | pass (B3, B4) | met in trials |
-| Equivalence with the resynthesized netlist | pass | fail in B3 (16 registers) and B4 (9 registers) | open |
-| Slew limit | 320 ps | fail in B3 and B4 (ECO cells on long nets) | open |
-| Every other target | as release 1.4 | not run on a finished ECO | open |
+| Cells added | <= 533 (R14's plan) | 513 + 8 repair buffers, by the stage's count | met |
+| Cells removed | <= 349 | 179, by the stage's count | met |
+| Cells moved | 0 | 0 (frozen placement passes) | met |
+| Nets routed again | <= 1,599 | 731 with new pins + 13 of the repair, by the stage's count | met |
+| Detailed route | local, no marker | one attempt, no marker, 89 other nets moved by the router | met |
+| Setup SS / hold FF | >= 0 | +2.1 / +5.2 ps (release 1.4: +5.0 / +5.2) | met |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | pass with listed exceptions | pass (179 removed cells and the ECO's own listed) | met |
+| Rebuilt (views/revb, exception list) | equal | pass | met |
+| Slew, capacitance, fanout; slack in both modes at every corner | pass | pass | met |
+| Equivalence with the resynthesized netlist | pass | fail: u_control.hold_q alone | open, fixed in R15's plan |
+| Every other target (RTL comparison, gate-level simulation, power, IR, DRC, project checks, release) | as release 1.4 | not finished | open |
 
-B3 and B4 missed equivalence because some changes sit under a rare
-condition (a register write that also needs an address and data bits),
-which random signatures do not see; the ECO now takes the changed registers
-from a proof on the two RTL versions and copies their logic whole. B4 and
-B5 also taught the repair to reach the ECO's own nets into release pins and
-to legalize the resizer's buffers. In B4 the copied reset multiplexer read
-the core_rst_n pin itself and raised its capacitance in the models from
-1.8 to 13.0 fF; an input that drives one buffer is now read after it. What
-changes for integration, once revision B is signed off: nothing at the pins
-or in the LEF abstract (B3 and B4 wrote it byte for byte as release 1.4's),
-a few entries of the timing models, and the GDS.
+The ECO takes the changed registers from a proof on the two RTL versions,
+because some changes sit under a rare condition (a register write that also
+needs an address and data bits) that random signatures do not see: B3
+missed 16 registers, B4 9 (a clock-gate enable), R14 the new register
+itself, whose load condition had been taken from a layout net by its
+signature. R15 copies the new logic whole. What changes for integration:
+nothing at the pins or in the LEF abstract (R14's equals release 1.4's byte
+for byte, and core_rst_n's capacitance stays 1.72 fF), a few entries of the
+timing models (the largest an input capacitance, s_axis_tvalid 21.6 to
+18.7 fF at SS), and the GDS.
 
 ## Hand-off
 

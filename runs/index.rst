@@ -694,7 +694,18 @@ core area, and the cell count is of placed cells without taps.
      - not counted
      - `revision-b.rst`_
    * - R14
-     - 3a527e4 and later, revision B from R13's build
+     - 24735c6, revision B ECO from R13's build, make revb-handoff and revb-signoff
+     - functional ECO, final, views; sign-off: rebuilt, frozen, electrical, slack, lvs, routing pass, equiv fails (u_control.hold_q)
+     - +2.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router)
+     - 34,333
+     - 53,283
+     - `revision-b.rst`_
+   * - R15
+     - 805c26c, as R14 with the new logic copied whole
      - running when recorded
      - 
      - 

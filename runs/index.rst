@@ -702,7 +702,7 @@ core area, and the cell count is of placed cells without taps.
      - 0
      - 0 (router)
      - 34,333
-     - 53,283
+     - 53,273
      - `revision-b.rst`_
    * - R15
      - 805c26c, as R14 with the new logic copied whole

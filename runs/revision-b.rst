@@ -100,11 +100,11 @@ B4    registers from the RTL comparison,     343 + 163 cells, 175 removed, 722 n
 B5    repair: nets that ECO cells drive      8 buffers in 5 nets; stopped first on RSZ-3006,
       open, buffers started at their         then on a filler name, both fixed; stopped by
       drivers, free filler names             hand once R14 reached the same repair
-R14   the above, from R13's build            349 + 164 cells, 179 removed, 731 nets in one
-      (24735c6)                              attempt, repair 8 buffers in 13 nets; setup SS
-                                             +2.1 ps, hold FF +5.2 ps; rebuilt, frozen,
-                                             electrical, slack, corners, lvs, routing pass;
-                                             equiv fails on u_control.hold_q alone
+R14   the above, from R13's build            SIGNOFF FAIL, 26 passed: frozen (521 added, 179
+      (24735c6)                              removed, 0 moved, 1,003 nets), rebuilt, slack,
+                                             electrical, power, IR, DRC, LVS, mutants pass;
+                                             equiv, rtl and gatesim fail on u_control.hold_q;
+                                             every project check passes
 R15   new register and gate enable copied    running when recorded
       whole (805c26c), from R13's build
 ====  =====================================  ==================================================
@@ -148,8 +148,10 @@ that drives one buffer is now read after it.
 =============
 
 No run has yet passed the revision's whole sign-off. R14 passed every
-check that had finished when this was recorded except equivalence; its RTL
-comparison, gate-level simulation, power, IR, DRC and mutant runs, the
-project's checks on its layout and the release bars had not finished, and
-R15 was running. The new register is not on a scan
+check but equivalence, RTL comparison and gate-level simulation, which all
+fail on the new register, and every project check on its layout (insertion
+delay 341.3 ps, skew 58.8 ps, clock slew 90.1 ps, SLVT 5.41%, gated flops
+99.41%, idle 12.97% and streaming 44.03% of solve at SS, scan shift, the
+four-state reset run and the views); its release run was stopped. R15 was
+running (``runs/excerpts/r14``). The new register is not on a scan
 chain; the gated-flop and scan-shift checks were not run on the revision.

@@ -138,34 +138,41 @@ signoff` and `make release` run it after the release's.
 **Revision B is not signed off.** Its function passes the sign-off
 command's lock, design, bench (test=hold among the runs), coverage and
 mutant checks in CI. Its layout ran through the ECO in trial runs B1 to B5
-and in run R14 from release 1.4's clean build (R13's), and run R15, with
-the last fix, was running when this was written. R14's figures against the
-targets:
+and in run R14 from release 1.4's clean build (R13's); R14's sign-off says
+SIGNOFF FAIL (26 passed; gatesim, equiv and rtl failed, all on the new
+register u_control.hold_q), and run R15, with that fixed in the plan, was
+running when this was written. R14's figures against the targets (sign-off
+command unless noted):
 
 | Figure or check | Target | Run R14 | Status |
 |---|---|---|---|
-| Cells added | <= 533 (R14's plan) | 513 + 8 repair buffers, by the stage's count | met |
-| Cells removed | <= 349 | 179, by the stage's count | met |
-| Cells moved | 0 | 0 (frozen placement passes) | met |
-| Nets routed again | <= 1,599 | 731 with new pins + 13 of the repair, by the stage's count | met |
-| Detailed route | local, no marker | one attempt, no marker, 89 other nets moved by the router | met |
+| cells_added | <= 533 (R14's plan) | 521 | met |
+| cells_removed | <= 349 | 179 | met |
+| cells_moved, cells_resized | 0 | 0, 0 | met |
+| nets_rerouted | <= 1,599 | 1,003 | met |
+| Detailed route | local, no marker | one attempt, no marker (731 nets, then 13 for the repair) | met |
 | Setup SS / hold FF | >= 0 | +2.1 / +5.2 ps (release 1.4: +5.0 / +5.2) | met |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | pass with listed exceptions | pass (179 removed cells and the ECO's own listed) | met |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | pass with listed exceptions | pass | met |
 | Rebuilt (views/revb, exception list) | equal | pass | met |
-| Slew, capacitance, fanout; slack in both modes at every corner | pass | pass | met |
-| Equivalence with the resynthesized netlist | pass | fail: u_control.hold_q alone | open, fixed in R15's plan |
-| Every other target (RTL comparison, gate-level simulation, power, IR, DRC, project checks, release) | as release 1.4 | not finished | open |
+| Electrical, slack, corners, crossings, sdc, clocks, power (79.13 mW), IR, DRC, LVS, mutants | pass | pass | met |
+| Equivalence, RTL, gate-level simulation | pass | fail: u_control.hold_q (its load condition was taken from a layout net by signature) | open, fixed in R15's plan |
+| core_clk insertion / skew, SS | <= 350 / 80 ps | 341.3 / 58.8 ps | met |
+| Clock-path slew, every corner and mode | <= 100 ps | 90.1 ps | met |
+| SLVT share / gated flops | <= 25% / >= 90% | 5.41% / 99.41% | met |
+| Idle / streaming against solve power, SS | <= 14% / 50% | 12.97% / 44.03% | met |
+| Scan shift, four-state reset, views (GDS fill, LEF, models within 2.0 ps) | pass | pass | met |
+| Release bars | pass | not run (stopped once R14's sign-off had failed) | open |
 
 The ECO takes the changed registers from a proof on the two RTL versions,
 because some changes sit under a rare condition (a register write that also
 needs an address and data bits) that random signatures do not see: B3
 missed 16 registers, B4 9 (a clock-gate enable), R14 the new register
-itself, whose load condition had been taken from a layout net by its
-signature. R15 copies the new logic whole. What changes for integration:
-nothing at the pins or in the LEF abstract (R14's equals release 1.4's byte
-for byte, and core_rst_n's capacitance stays 1.72 fF), a few entries of the
-timing models (the largest an input capacitance, s_axis_tvalid 21.6 to
-18.7 fF at SS), and the GDS.
+itself. R15 copies the new logic whole. The new register is not on a scan
+chain. What changes for integration: nothing at the pins or in the LEF
+abstract (R14's equals release 1.4's byte for byte, and core_rst_n's
+capacitance stays 1.72 fF), a few entries of the timing models (the
+largest an input capacitance, s_axis_tvalid 21.6 to 18.7 fF at SS), and
+the GDS.
 
 ## Hand-off
 

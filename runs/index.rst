@@ -705,15 +705,15 @@ core area, and the cell count is of placed cells without taps.
      - 53,273
      - `revision-b.rst`_
    * - R15
-     - 805c26c, as R14 with the new logic copied whole
-     - running when recorded
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 805c26c, as R14 with the new logic copied whole, from a copy of R13's build
+     - functional ECO, final, views; make revb-signoff: SIGNOFF PASS (29 passed), frozen 530 added, 179 removed, 0 moved, 999 nets
+     - +1.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router), deck passes
      - 34,333
-     - 
+     - 53,282
      - `revision-b.rst`_
 
 .. _place-lanes.rst: place-lanes.rst

@@ -105,8 +105,10 @@ R14   the above, from R13's build            SIGNOFF FAIL, 26 passed: frozen (52
                                              electrical, power, IR, DRC, LVS, mutants pass;
                                              equiv, rtl and gatesim fail on u_control.hold_q;
                                              every project check passes
-R15   new register and gate enable copied    running when recorded
-      whole (805c26c), from R13's build
+R15   new register and gate enable copied    SIGNOFF PASS, 29 passed: frozen (530 added,
+      whole (805c26c), from R13's build      179 removed, 0 moved, 999 nets), equiv, rtl,
+                                             gatesim, rebuilt and every other check; setup
+                                             SS +1.6 ps, hold FF +5.2 ps
 ====  =====================================  ==================================================
 
 B1's setup miss was an address decode (``_42627_``) that gained the new
@@ -147,11 +149,12 @@ that drives one buffer is now read after it.
 4 Not checked
 =============
 
-No run has yet passed the revision's whole sign-off. R14 passed every
-check but equivalence, RTL comparison and gate-level simulation, which all
-fail on the new register, and every project check on its layout (insertion
-delay 341.3 ps, skew 58.8 ps, clock slew 90.1 ps, SLVT 5.41%, gated flops
-99.41%, idle 12.97% and streaming 44.03% of solve at SS, scan shift, the
-four-state reset run and the views); its release run was stopped. R15 was
-running (``runs/excerpts/r14``). The new register is not on a scan
-chain; the gated-flop and scan-shift checks were not run on the revision.
+R15's sign-off run passed with an empty pending list (``runs/excerpts/r15``);
+its first sign-off run in the same build failed only because the pending
+rows of R14 were still listed. The project's checks on R15's layout were
+running when this record was written; those on R14's layout all passed
+(insertion delay 341.3 ps, skew 58.8 ps, clock slew 90.1 ps, SLVT 5.41%,
+gated flops 99.41%, idle 12.97% and streaming 44.03% of solve at SS, scan
+shift, the four-state reset run and the views). Revision B's release run
+was not made. R15 ran in a copy of R13's build, not from a clean checkout in
+one ``make signoff``. The new register is not on a scan chain.

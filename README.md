@@ -17,8 +17,7 @@ from a clean clone of it with an empty build folder, and then `make
 release`: the sign-off command's recording run says SIGNOFF PASS (28 checks
 passed, 6 not applicable), the release run says SIGNOFF PASS (29 passed,
 record 23 of 23, 5 not applicable), and every project check passes.
-`signoff/pending` holds no row of release 1.4; its rows are revision B's
-(below).** The lock check is not
+`signoff/pending` is empty.** The lock check is not
 applicable in a clone with no locked copy beside it; in the project's own
 checkout `signoff run signoff/pertuis_nuc.toml --only lock` passes. The RTL
 is frozen (commit 20244ec; block specification, section 14) and has not
@@ -135,33 +134,29 @@ changed and repairs only its own cells (run record *Revision B*). Its
 sign-off configuration is `signoff/pertuis_nuc_revb.toml`, and `make
 signoff` and `make release` run it after the release's.
 
-**Revision B is not signed off.** Its function passes the sign-off
-command's lock, design, bench (test=hold among the runs), coverage and
-mutant checks in CI. Its layout ran through the ECO in trial runs B1 to B5
-and in run R14 from release 1.4's clean build (R13's); R14's sign-off says
-SIGNOFF FAIL (26 passed; gatesim, equiv and rtl failed, all on the new
-register u_control.hold_q), and run R15, with that fixed in the plan, was
-running when this was written. R14's figures against the targets (sign-off
-command unless noted):
+**Revision B's layout says SIGNOFF PASS** in run R15 (the ECO of commit
+805c26c on release 1.4's clean build, R13's: 29 checks passed, 5 not
+applicable), and `signoff/pending` has no row. Its function passes the
+sign-off command's lock, design, bench (test=hold among the runs), coverage
+and mutant checks in CI. The project's checks on R15's layout were running
+when this was written; on R14's layout, which differs from R15's only in
+the new register's load logic, every one passed. The release run of
+revision B (`make revb-release`) was not run in this session. R15's
+figures against the targets (sign-off command unless noted):
 
-| Figure or check | Target | Run R14 | Status |
+| Figure or check | Target | Run R15 | Status |
 |---|---|---|---|
-| cells_added | <= 533 (R14's plan) | 521 | met |
-| cells_removed | <= 349 | 179 | met |
+| cells_added | <= 542 (R15's plan) | 530 | met |
+| cells_removed | <= 360 | 179 | met |
 | cells_moved, cells_resized | 0 | 0, 0 | met |
-| nets_rerouted | <= 1,599 | 1,003 | met |
-| Detailed route | local, no marker | one attempt, no marker (731 nets, then 13 for the repair) | met |
-| Setup SS / hold FF | >= 0 | +2.1 / +5.2 ps (release 1.4: +5.0 / +5.2) | met |
+| nets_rerouted | <= 1,626 | 999 | met |
+| Detailed route | local, no marker | one attempt, no marker (738 nets, then 13 for the repair) | met |
+| Setup SS / hold FF | >= 0 | +1.6 / +5.2 ps (release 1.4: +5.0 / +5.2) | met |
 | Frozen: ports, pins, pin order, outline, placement, clock tree | pass with listed exceptions | pass | met |
-| Rebuilt (views/revb, exception list) | equal | pass | met |
-| Electrical, slack, corners, crossings, sdc, clocks, power (79.13 mW), IR, DRC, LVS, mutants | pass | pass | met |
-| Equivalence, RTL, gate-level simulation | pass | fail: u_control.hold_q (its load condition was taken from a layout net by signature) | open, fixed in R15's plan |
-| core_clk insertion / skew, SS | <= 350 / 80 ps | 341.3 / 58.8 ps | met |
-| Clock-path slew, every corner and mode | <= 100 ps | 90.1 ps | met |
-| SLVT share / gated flops | <= 25% / >= 90% | 5.41% / 99.41% | met |
-| Idle / streaming against solve power, SS | <= 14% / 50% | 12.97% / 44.03% | met |
-| Scan shift, four-state reset, views (GDS fill, LEF, models within 2.0 ps) | pass | pass | met |
-| Release bars | pass | not run (stopped once R14's sign-off had failed) | open |
+| Equivalence with the resynthesized netlist, RTL, gate-level simulation | pass | pass | met |
+| Rebuilt (views/revb, exception list), electrical, slack, corners, crossings, power (79.13 mW), IR, DRC, LVS, mutants | pass | pass | met |
+| Project checks (insertion, skew, clock slew, SLVT, gated flops, power ratios, scan shift, four-state reset, views) | as release 1.4 | R14: all pass (insertion 341.3 ps, skew 58.8 ps, slew 90.1 ps, SLVT 5.41%, gated 99.41%, idle 12.97%, streaming 44.03%); R15: running | met on R14 |
+| Release bars | pass | not run | open |
 
 The ECO takes the changed registers from a proof on the two RTL versions,
 because some changes sit under a rare condition (a register write that also
@@ -169,7 +164,7 @@ needs an address and data bits) that random signatures do not see: B3
 missed 16 registers, B4 9 (a clock-gate enable), R14 the new register
 itself. R15 copies the new logic whole. The new register is not on a scan
 chain. What changes for integration: nothing at the pins or in the LEF
-abstract (R14's equals release 1.4's byte for byte, and core_rst_n's
+abstract (R15's equals release 1.4's byte for byte, and core_rst_n's
 capacitance stays 1.72 fF), a few entries of the timing models (the
 largest an input capacitance, s_axis_tvalid 21.6 to 18.7 fF at SS), and
 the GDS.

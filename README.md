@@ -138,9 +138,11 @@ signoff` and `make release` run it after the release's.
 805c26c on release 1.4's clean build, R13's: 29 checks passed, 5 not
 applicable), and `signoff/pending` has no row. Its function passes the
 sign-off command's lock, design, bench (test=hold among the runs), coverage
-and mutant checks in CI. The project's checks on R15's layout were running
-when this was written; on R14's layout, which differs from R15's only in
-the new register's load logic, every one passed. The release run of
+and mutant checks in CI. Of the project's checks on R15's layout, the clock tree
+(every corner and mode), SLVT share, gated-flop share and scan shift pass;
+the power ratios, the four-state reset run and the views were still
+running when this was written, and passed on R14's layout, which differs
+from R15's only in the new register's load logic. The release run of
 revision B (`make revb-release`) was not run in this session. R15's
 figures against the targets (sign-off command unless noted):
 
@@ -155,7 +157,8 @@ figures against the targets (sign-off command unless noted):
 | Frozen: ports, pins, pin order, outline, placement, clock tree | pass with listed exceptions | pass | met |
 | Equivalence with the resynthesized netlist, RTL, gate-level simulation | pass | pass | met |
 | Rebuilt (views/revb, exception list), electrical, slack, corners, crossings, power (79.13 mW), IR, DRC, LVS, mutants | pass | pass | met |
-| Project checks (insertion, skew, clock slew, SLVT, gated flops, power ratios, scan shift, four-state reset, views) | as release 1.4 | R14: all pass (insertion 341.3 ps, skew 58.8 ps, slew 90.1 ps, SLVT 5.41%, gated 99.41%, idle 12.97%, streaming 44.03%); R15: running | met on R14 |
+| Insertion / skew at SS, clock slew at every corner and mode, SLVT share, gated flops, scan shift | 350 / 80 ps, 100 ps, 25%, 90%, pass | R15: 341.3 / 59.6 ps, 90.1 ps, 5.41%, 99.41%, pass | met |
+| Power ratios at SS, four-state reset, views | 14% / 50%, pass | R15: running when recorded; R14: idle 12.97%, streaming 44.03%, both pass, views pass | met on R14 |
 | Release bars | pass | not run | open |
 
 The ECO takes the changed registers from a proof on the two RTL versions,

@@ -367,8 +367,8 @@ side see the request fall.
 After every core reset the sequencer writes zeros to all 256 words of both
 offset tables, in parallel, and sets the four stored table means to zero.
 STATUS.READY rises when this is done. A core reset alone leaves the bridge
-running: accesses complete at once with pslverr = 1 and no effect until the
-bridge has seen the reset end. An APB reset alone clears the bridge and drops
+running: accesses complete with one wait state, pslverr = 1 and no effect
+until the bridge has seen the reset end. An APB reset alone clears the bridge and drops
 its request. The core side carries out a request only after it has seen the
 request low since its own reset ended, so a request that met a core reset is
 never carried out later.

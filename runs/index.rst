@@ -737,6 +737,17 @@ core area, and the cell count is of placed cells without taps.
      - 34,333
      - 52,931
      - `revision-b.rst`_
+   * - R18
+     - 173ebda, make signoff then make release, each in one command, from a clean clone with an empty build (8 threads)
+     - every stage of both configurations equal to R17's (and R16's) byte for byte, from the synthesized netlist to revision B's final database, netlist, LEF and six models; recording runs SIGNOFF PASS (release configuration 28 passed, revision B 29 passed); every project check of both configurations passes; make signoff status 0 in 3 h 51 min; release runs SIGNOFF PASS (29 and 30 passed, record 23 of 23 each); revision B setup SS +0.3 ps, hold FF +5.2 ps
+     - +5.0
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router), deck passes
+     - 34,333
+     - 52,931
+     - `revision-b.rst`_
    * - B6
      - mended revision B patch (APB port, scan of new registers), in R16's build
      - functional ECO stopped by hand after the chain step (the bridge's new gate on core_clk)

@@ -144,6 +144,10 @@ R16   threshold-voltage swaps of the         SIGNOFF PASS, 29 passed: frozen (62
       path; shift bound of the resets to     rtl, gatesim, rebuilt and every other check;
       the handshake outputs (fb946b6), in    setup SS +0.3 ps, hold FF +5.2 ps, shift setup
       a release build made from empty        SS +606.1 ps; every project check passes
+R18   ``make signoff`` and ``make release``  every stage of both configurations equal to
+      from a clean clone of 173ebda, empty   R16's and R17's byte for byte; both recording
+      build                                  runs and both release runs SIGNOFF PASS, every
+                                             project check of both configurations passes
 ====  =====================================  ==================================================
 
 B7's setup miss is a release path with no ECO cell on it. The launching
@@ -256,6 +260,23 @@ release project check passes. Its revision B synthesis, plan, routed and
 repaired ECO databases, chain record, final database, views and exception
 list equal R16's byte for byte, and its revision B recording run says
 SIGNOFF PASS (29 passed); its revision B project checks were still running
-at the last landing, so R16's stand for the revision. Setup at SS is +0.3 ps. The release runs on R16's layouts
-say SIGNOFF PASS: revision B 30 passed, record 23 of 23; the release
-configuration 29 passed, record 23 of 23.
+when R17 was stopped. The release runs on R16's layouts say SIGNOFF PASS:
+revision B 30 passed, record 23 of 23; the release configuration 29
+passed, record 23 of 23.
+
+Run R18 ran ``make signoff`` and then ``make release`` from a clean clone
+of 173ebda (a document change after a2551ae) with an empty build, 8
+threads. Every stage of both configurations equals R17's byte for byte,
+and so R16's (``runs/excerpts/r18/build_equality.txt``). Both recording
+runs say SIGNOFF PASS (release configuration 28 passed, revision B 29
+passed) and rewrote ``runs/signoff.csv`` unchanged; every project check of
+both configurations passes (``runs/excerpts/r18/checks_release.txt`` and
+``checks_revb.txt``: clock tree at every corner and mode, insertion
+340.8 / 341.2 ps and skew 58.8 ps at SS, views late and early, SLVT 5.26%
+/ 5.40%, gated flops 99.41%, floorplan and chain check, scan shift on each
+configuration's chain record, idle 12.89% / 12.97% and streaming 43.99% /
+44.02% of solve at SS, four-state reset, mutant-98 proof and pass rule);
+``make signoff`` ended with status 0 after 3 hours 51 minutes. Both
+release runs say SIGNOFF PASS (release configuration 29 passed, revision B
+30 passed, record 23 of 23 each). Setup at SS in the
+functional mode is +0.3 ps.

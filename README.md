@@ -176,8 +176,16 @@ passed, 5 not applicable) and every project check on its layout
 (30 passed, record 23 of 23), and so does the release configuration's on
 R16's release layout (29 passed). `signoff/pending` has no row. Setup at SS in the
 functional mode is +0.3 ps, the thinnest margin of any layout of the block.
-R16 did not run `make signoff` in one command from a clean checkout. Its
-figures against the targets (sign-off command unless noted):
+R16 did not run `make signoff` in one command from a clean checkout; run
+R18 did, from a clean clone of commit 173ebda with an empty build folder
+(8 threads), and then `make release`. Every stage of both configurations
+equals R16's and R17's byte for byte, from the synthesized netlist to the
+revision's final database, netlist, LEF and six models
+(`runs/excerpts/r18/build_equality.txt`); both recording runs say SIGNOFF
+PASS (28 and 29 passed), every project check of both configurations
+passes, and both release runs say SIGNOFF PASS (29 and 30
+passed, record 23 of 23 each). R16's figures against the targets (sign-off
+command unless noted), which R18 reproduced:
 
 | Figure or check | Target | Run R16 | Status |
 |---|---|---|---|
@@ -218,9 +226,6 @@ Known weaknesses of revision B:
 - The resized-cell goal (20) was set after trials B7 to B9 had shown why it
   is needed; the other goals came from the plan before the first layout run
   of the mended patch.
-- R16 ran the release flow from an empty build and the ECO stages in that
-  build as separate make commands, not as one `make signoff` from a clean
-  checkout covering both configurations.
 - In test mode the APB port block follows apb_rst_n directly and the bridge
   marks no access kept through a test-mode reset, so such an access would be
   carried out after the reset. Test mode serves scan test, where the APB
@@ -279,7 +284,9 @@ checkout on 8 threads the flow to GDS and the views took about 63 minutes
 in run R12 (with another sign-off run on 6 cores beside it), the recording
 sign-off run about 22 minutes and the project checks about 18 more; in run
 R13, beside other runs of up to 12 threads, `make signoff` took 2 hours 29
-minutes in all. `STAGE=place` runs the target checks on the placed database.
+minutes in all. With revision B's stages and checks added, `make signoff`
+took 3 hours 51 minutes in run R18 (the first 17 minutes beside a CI run)
+and `make release` 58 minutes more. `STAGE=place` runs the target checks on the placed database.
 
 Revision B's stages are `make revb-source revb-synth revb-eco revb-final
 revb-gds revb-handoff`, each in `build/revb/`, and `make revb-signoff`

@@ -132,6 +132,11 @@ Sign-off command on R13 (recording run): size, design, bench (16 items), coverag
   13.3 ps (run record *Runs Q1 to Q6*, section 6).
 - The clock-tree figures by unit, the port means and the port hold margins
   come from `make boundary-report`, which reports and judges nothing.
+- The bench checks that an APB access refused during a core reset ends with
+  pslverr = 1 and prdata 0, and its APB monitor counts at least two wait
+  states only for accesses that end with pslverr = 0; no test counts the
+  one wait state of a refused access that the interface specification,
+  section 4, gives.
 
 ## Revision B (held frames)
 
